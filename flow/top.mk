@@ -62,7 +62,7 @@ top-cts: top-place
 	@cp $(OPU_TOP_RESULTS)/4_cts.odb $(OPU_TOP_WORK)/opu_top.cts.odb
 
 top-grt: top-cts
-	$(call opu_top_stage,grt,do-5_1_grt,cts,flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
+	$(call opu_top_stage,grt,do-5_1_grt,cts,flow/opu_top/global_route_pre.tcl flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call opu_top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$(OPU_TOP_RESULTS)/5_route.odb)

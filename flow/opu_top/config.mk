@@ -76,13 +76,11 @@ export POST_CTS_TCL = $(OPU_FLOW_DIR)/cts.tcl
 # Signals stay on M2 to M7, because M8 and M9 carry the bump straps. ORFS stops
 # global routing with an error while overflow remains.
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(OPU_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OPU_FLOW_DIR)/global_route.tcl
 # The repair at global-route parasitics would run hold repair into the same
 # buffer limit as the tree stage, so it is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
-# After the tree, global routing leaves gcells over capacity by one or two
-# tracks along the tiles' spine edges (343 after two congestion passes, 162
-# after five), and ORFS stops the stage on them (run record: Top clock tree).
 
 # final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -63,61 +63,6 @@ proc opu_arrival {pin} {
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
 
-# SRAM clock pins onto the nearest free net that is early enough
-# Buffers can only delay an SRAM, so it goes onto the nearest net whose clock
-# arrives before the registers' mean, and buffers then make up the difference.
-# A register file's read and write clock pins go onto one net together.
-dict for {net_name entry} $free_nets {
-  lassign $entry net x y
-  set sink ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set sink [sta::find_pin [$iterm getName]]
-      break
-    }
-  }
-  dict lappend free_nets $net_name [opu_arrival $sink]
-}
-set sram_insts {}
-foreach iterm $::opu_sram_clock_pins {
-  dict lappend sram_insts [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $sram_insts {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  dict for {net_name entry} $free_nets {
-    lassign $entry net x y arrival
-    if {$arrival > $clk_mean} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $best
-  }
-  puts [format "opu_top: %s on %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-estimate_parasitics -placement
-
-# One buffer goes in front of every SRAM first, to measure a stage's delay
-# there, and then each chain is made up to its count in one pass, because a
-# timing update after every buffer takes too long at this size.
-set pins {}
-set arrival {}
-set locations {}
-dict for {name iterms} $sram_insts {
-  foreach iterm $iterms {
-    dict lappend pins $name [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-  }
-  dict set arrival $name [opu_arrival [lindex [dict get $pins $name] 0]]
-  # The clock pins are on the macros' west edges, so the buffers go 3 um west
-  # of them, into the pin channel.
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  dict set locations $name [list [expr {[ord::dbu_to_microns $x] - 3.0}] [ord::dbu_to_microns $y]]
-}
 # A buffer in front of some loads of a net, made in the database, because
 # insert_buffer crashes on SRAM pins here (in dbBlock::makeNewName).
 proc opu_buffer_loads {net iterms master_name name location} {
@@ -138,43 +83,277 @@ proc opu_buffer_loads {net iterms master_name name location} {
   return $buffered
 }
 
-set ::opu_delay_count 0
-proc opu_delay_stage {iterms location} {
-  set name sram_clock_delay_$::opu_delay_count
-  incr ::opu_delay_count
-  opu_buffer_loads [[lindex $iterms 0] getNet] $iterms BUFx4_ASAP7_75t_R $name $location
+# tiles onto chains of their own
+# The tree above was built for the top's gates and registers alone (cts_pre.tcl).
+# Each tile's clock pin now gets a chain of buffers from the clk port: along
+# the spine to the west edge of the tile columns, into the logic band beside
+# the tile row, along it to the pin. The tiles' flops must see the clock when
+# the top's registers do, so each pin is timed to the registers' mean arrival
+# less the tile's insertion from its slow view (midway between the
+# min_clock_tree_path and max_clock_tree_path rise values of its clk pin).
+# Where the farthest tile cannot be reached that early, buffers at the port
+# delay the register tree instead.
+proc opu_tile_insertion {} {
+  set lib ""
+  foreach path $::env(SLOW_LIB_FILES) {
+    if {[string match *opu_tile_slow.lib $path]} {
+      set lib $path
+    }
+  }
+  if {$lib eq ""} {
+    error "opu_top: no slow view of the tile in SLOW_LIB_FILES"
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "opu_top: $lib is not in ps"
+  }
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "opu_top: no ${side}_clock_tree_path rise value in $lib"
+    }
+    set insertion($side) $value
+  }
+  return [expr {($insertion(min) + $insertion(max)) / 2.0}]
 }
 
-set stages {}
-dict for {name pin_list} $pins {
-  set stages_needed 0
-  if {[dict get $arrival $name] < $clk_mean - 10} {
-    opu_delay_stage [dict get $sram_insts $name] [dict get $locations $name]
-    set stages_needed 1
+# Points at the start of a path of corners and every 65 um along it, ending on
+# its last corner. Each stage is a BUFx16f driving 65 um of wire; the tree
+# report below gives the clock slew that this leaves.
+proc opu_path_points {corners} {
+  set points [list [lindex $corners 0]]
+  set carried 0.0
+  set step 65.0
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {$step - $carried}]
+    while {$at < $length} {
+      set f [expr {$at / $length}]
+      lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+      set at [expr {$at + $step}]
+    }
+    set carried [expr {$length - ($at - $step)}]
   }
-  dict set stages $name $stages_needed
+  lappend points [lindex $corners end]
+  return $points
+}
+
+set clk_net [$block findNet clk]
+set register_roots {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+set clk_port [$block findBTerm clk]
+lassign [[lindex [$clk_port getBPins] 0] getBBox] pin_box
+set clk_x [expr {[ord::dbu_to_microns [$pin_box xCenter]] + 2.0}]
+set clk_y [ord::dbu_to_microns [$pin_box yCenter]]
+set tile_insertion [opu_tile_insertion]
+
+set column_x 1e9
+foreach iterm $::opu_tile_clock_pins {
+  set column_x [expr {min($column_x, [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMin]] - 4.0)}]
+}
+set ::opu_tile_buffer_count 0
+proc opu_tile_stage {net iterms master location} {
+  set name tile_clock_$::opu_tile_buffer_count
+  incr ::opu_tile_buffer_count
+  return [opu_buffer_loads $net $iterms $master $name $location]
+}
+set tile_pins {}
+foreach iterm $::opu_tile_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set pin_x [ord::dbu_to_microns $x]
+  set pin_y [ord::dbu_to_microns $y]
+  # The pin is on the tile's spine edge; the band lies on its far side.
+  set tile_box [$inst getBBox]
+  set tile_y [ord::dbu_to_microns [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]]
+  set side [expr {$pin_y > $tile_y ? 1.0 : -1.0}]
+  set corners [list [list $clk_x $clk_y] [list $column_x $clk_y] \
+    [list $column_x [expr {$pin_y + 6.0 * $side}]] [list $pin_x [expr {$pin_y + 6.0 * $side}]] \
+    [list $pin_x [expr {$pin_y + 2.0 * $side}]]]
+  set points [opu_path_points $corners]
+  $iterm connect $clk_net
+  set loads [list $iterm]
+  foreach point [lreverse $points] {
+    opu_tile_stage $clk_net $loads BUFx16f_ASAP7_75t_L $point
+    set buffer [$block findInst tile_clock_[expr {$::opu_tile_buffer_count - 1}]]
+    set loads [list [$buffer findITerm A]]
+  }
+  dict set tile_pins [$inst getName] [list $iterm [sta::find_pin "[$inst getName]/clk"] [lindex $points end] [llength $points]]
 }
 estimate_parasitics -placement
-set more {}
-dict for {name pin_list} $pins {
-  if {![dict get $stages $name]} continue
-  set after [opu_arrival [lindex $pin_list 0]]
-  set step [expr {max($after - [dict get $arrival $name], 5.0)}]
-  dict set more $name [expr {min(int(round(($clk_mean - $after) / $step)), 20)}]
+set tile_arrival {}
+set latest 0.0
+dict for {name entry} $tile_pins {
+  set arrival [opu_arrival [lindex $entry 1]]
+  dict set tile_arrival $name $arrival
+  set latest [expr {max($latest, $arrival)}]
 }
-dict for {name count} $more {
+puts [format "opu_top: registers' mean %.1f ps, tile insertion %.1f ps, latest tile pin %.1f ps" \
+  $clk_mean $tile_insertion $latest]
+
+# register tree behind buffers at the port, until the farthest tile can keep up
+set register_stages 0
+set before $clk_mean
+set target [expr {$latest + $tile_insertion}]
+set step 20.0
+set heads $register_roots
+for {set round 0} {$round < 6 && $before < $target - 5} {incr round} {
+  set count [expr {max(1, min(int(0.7 * ($target - $before) / $step), 40))}]
   for {set stage 0} {$stage < $count} {incr stage} {
-    opu_delay_stage [dict get $sram_insts $name] [dict get $locations $name]
+    set master [expr {$register_stages == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    opu_buffer_loads $clk_net $heads $master register_clock_delay_$register_stages \
+      [list $clk_x $clk_y]
+    set heads [list [[$block findInst register_clock_delay_$register_stages] findITerm A]]
+    incr register_stages
   }
-  dict incr stages $name $count
+  estimate_parasitics -placement
+  set after [mean_clock_arrival clk slow]
+  set step [expr {max(($after - $before) / $count, 3.0)}]
+  set before $after
 }
-estimate_parasitics -placement
-dict for {name pin_list} $pins {
-  puts [format "opu_top: %s clocked at %.1f ps against the registers' %.1f ps, %d buffers" \
-    $name [opu_arrival [lindex $pin_list 0]] $clk_mean [dict get $stages $name]]
+set clk_mean [mean_clock_arrival clk slow]
+puts [format "opu_top: registers' mean %.1f ps after %d delay buffers at the port" $clk_mean $register_stages]
+
+# Delay stages in front of clock pins until each reaches its target at the
+# slow corner. items: name -> {pin to measure, pins to drive, location,
+# target}. Each round measures every pin again and makes up part of what is
+# left, because a stage also changes the load and the wire of the nets before
+# it (the first trial of this hook took each stage's delay from one
+# measurement and overshot by up to 350 ps).
+set ::opu_stage_count 0
+proc opu_delay_to_targets {items master} {
+  set counts {}
+  set steps {}
+  set last {}
+  dict for {name item} $items {
+    dict set counts $name 0
+    dict set steps $name 20.0
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {name item} $items {
+      lassign $item pin iterms location target
+      set now [opu_arrival $pin]
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] before count
+        if {$count > 0} {
+          dict set steps $name [expr {max(($now - $before) / $count, 10.0)}]
+        }
+      }
+      set count 0
+      if {$now < $target - 5} {
+        set count [expr {max(1, min(int(0.7 * ($target - $now) / [dict get $steps $name]), 20))}]
+      }
+      dict set last $name [list $now $count]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set stage_name clock_delay_$::opu_stage_count
+        incr ::opu_stage_count
+        opu_buffer_loads [[lindex $iterms 0] getNet] $iterms $master $stage_name $location
+      }
+      dict incr counts $name $count
+      incr added $count
+    }
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  return $counts
+}
+
+# each tile pin up to the registers' mean less the tile's insertion
+set tile_target [expr {$clk_mean - $tile_insertion}]
+set items {}
+dict for {name entry} $tile_pins {
+  lassign $entry iterm pin point
+  dict set items $name [list $pin [list $iterm] $point $tile_target]
+}
+set counts [opu_delay_to_targets $items BUFx4_ASAP7_75t_L]
+dict for {name entry} $tile_pins {
+  puts [format "opu_top: %s clock pin at %.1f ps against %.1f ps, %d delay buffers" $name \
+    [opu_arrival [lindex $entry 1]] $tile_target [dict get $counts $name]]
+}
+puts "opu_top: $::opu_tile_buffer_count buffers on the tiles' clock chains, $::opu_stage_count delay buffers"
+
+# SRAM clock pins onto the nearest free net that is early enough
+# Each SRAM goes onto the nearest net of the register tree whose clock arrives
+# at least 70 ps before the registers' mean, through a buffer placed at that
+# net's sink, so that the net takes one buffer's load and no long wire (with
+# the pins on the net itself, the first trial clocked register files up to
+# 170 ps late, and the registers on that net with them). Delay stages beside
+# the SRAM then bring it to 40 ps before the mean. The SRAMs' inputs need
+# 50 ps of hold at every corner, and their registers sit at the mean, so the
+# earlier clock takes most of the hold buffering off their pin channels (with
+# the SRAMs at the mean, hold repair left 330 buffers that detailed placement
+# could not place). Their inputs come from registers beside them and give up
+# the 40 ps; their read paths gain it. A register file's read and write clock
+# pins share one chain.
+set sram_target [expr {$clk_mean - 40.0}]
+dict for {net_name entry} $free_nets {
+  lassign $entry net x y
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [sta::find_pin [$iterm getName]]
+      break
+    }
+  }
+  dict lappend free_nets $net_name [opu_arrival $sink]
+}
+set sram_insts {}
+foreach iterm $::opu_sram_clock_pins {
+  dict lappend sram_insts [[$iterm getInst] getName] $iterm
+}
+set items {}
+set sram_count 0
+dict for {name iterms} $sram_insts {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  dict for {net_name entry} $free_nets {
+    lassign $entry net x y arrival
+    if {$arrival > $sram_target - 30} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "opu_top: no net of the register tree arrives 70 ps before the mean for $name"
+  }
+  lassign $best net x y
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  opu_buffer_loads $net $iterms BUFx12f_ASAP7_75t_L sram_clock_$sram_count \
+    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr sram_count
+  puts [format "opu_top: %s on %s, %.1f um away" $name [$net getName] [ord::dbu_to_microns $best_distance]]
+  # The clock pins are on the macros' west edges, so the delay stages go 3 um
+  # west of them, into the pin channel.
+  set pin [sta::find_pin "$name/[[[lindex $iterms 0] getMTerm] getName]"]
+  set location [list [expr {[ord::dbu_to_microns $pin_x] - 3.0}] [ord::dbu_to_microns $pin_y]]
+  dict set items $name [list $pin $iterms $location $sram_target]
+}
+set counts [opu_delay_to_targets $items BUFx4_ASAP7_75t_L]
+dict for {name item} $items {
+  puts [format "opu_top: %s clocked at %.1f ps against %.1f ps (registers' mean %.1f ps), %d delay buffers" \
+    $name [opu_arrival [lindex $item 0]] $sram_target $clk_mean [dict get $counts $name]]
 }
 
 # aclk against clk
+# The delay stages here, beside the SRAMs and in front of the tiles are LVT,
+# as the tree's own buffers are, so that they scale alike between the corners
+# (an RVT chain on aclk left its registers 75 ps ahead of clk's at the fast
+# corner in a trial of this hook).
 # aclk comes from its own port with few registers, so its tree is far shorter
 # than clk's. Buffers at the aclk port bring its registers' mean arrival to
 # clk's at the slow corner, so that the crossings see no skew.
@@ -187,7 +366,7 @@ proc opu_aclk_stage {port location stage} {
   foreach iterm [$net getITerms] {
     lappend loads $iterm
   }
-  opu_buffer_loads $net $loads BUFx2_ASAP7_75t_R aclk_delay_$stage $location
+  opu_buffer_loads $net $loads BUFx2_ASAP7_75t_L aclk_delay_$stage $location
 }
 # The first buffer drives the whole aclk tree and the later ones a buffer
 # each, so the stage delay is measured again after each round, and each
@@ -210,14 +389,68 @@ puts [format "opu_top: clk mean arrival %.1f ps, aclk %.1f ps after %d delay buf
   $clk_mean [mean_clock_arrival aclk slow] $stages]
 detailed_placement
 
-# port budgets against the built tree, then setup repair
-# Hold repair ran out of buffers here (RSZ-0060 at 9,148 buffers, hold still
-# -128 ps on scan inputs and about 66 ns of total hold slack left), so this
-# stage repairs setup only and hold is left to a later stage.
+# port budgets against the built tree, then setup and hold repair
+# With the tiles on the gates' macro tree, hold repair ran out of buffers here
+# (RSZ-0060 at 9,148 buffers). Should it reach the buffer limit or stop, the
+# stage goes on with the hold misses that are left, and the report below lists
+# them. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+# the flow's list of cells not to use bars with every other xp cell. With
+# plain buffers only, hold repair needed 6,414 of them, 257 could not be placed
+# near their pins, and global routing then overflowed in 2,472 gcells around
+# the box inputs in the control column. With the delay cells it needed about
+# 400, but chains of HB4xp67 on input ports (about 35 ps each at the fast
+# corner and 140 to 190 ps at the slow one) cost setup up to 159 ps there.
 read_sdc $::env(OPU_TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper -setup
-detailed_placement
+# Slew and capacitance first: without it, the first trials of this stage left
+# 32 pins over the 320 ps slew limit, up to 428 ps on a payload gate's enable.
+# It runs before the tree's cells are protected, because it stops with
+# RSZ-3006 where it would buffer a protected gate's enable.
+repair_design_helper
+# The tree's cells stay out of repair. Input ports count from a register's clock
+# pin, so that register's clock path is part of every input path, and the first
+# trial of this stage swapped 29 of the tree's buffers to SLVT to speed those
+# paths up. That moved the registers on those branches against the rest by a
+# different amount at each corner (91 ps at the fast one). Hold repair stops
+# with RSZ-3009 where the only load it would buffer is a clock gate's enable
+# on a cell it may not touch, so the gates are free again for hold repair,
+# which adds delay on data pins and does not speed cells up.
+set clock_buffers {}
+set clock_gates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_gates $inst
+      } else {
+        lappend clock_buffers $inst
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+}
+puts "opu_top: [llength $clock_buffers] buffers and [llength $clock_gates] gates of the clock trees kept out of setup repair"
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "opu_top: setup repair stopped: $message"
+}
+foreach inst $clock_gates {
+  $inst setDoNotTouch 0
+}
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
+  puts "opu_top: hold repair stopped: $message"
+}
+foreach inst $clock_buffers {
+  $inst setDoNotTouch 0
+}
+# Hold buffers crowd the SRAM pin channels; where they do not fit within the
+# placer's default reach, they may move further.
+if {[catch {detailed_placement} message]} {
+  puts "opu_top: detailed placement failed ($message), again with a larger reach"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
@@ -228,5 +461,6 @@ report_worst_slack -max -digits 1 > $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
