@@ -105,3 +105,34 @@ the five ungated registers sit behind a chain of 16 BUFx24 that the tree
 builder added to balance them against the gates, and that branch is late at
 the fast corner. Both come from the spread between branches of the top's
 tree, which this stage does not yet balance at both corners.
+
+Global route
+------------
+
+With the layer adjustments of TC1's trial (M2 0.20, M4 0.15, M6 0.15, M7
+0.15), TC2's tree database still had 534 gcells over capacity after five
+extra passes, all in the control column beside the box input pins (x 0 to
+50 um, y 100 to 150 um), where 370 inputs enter on M4 and M6 within about
+50 um of the west edge. With M2 0.15, M4 0.10, M6 0.05 and M7 0.10
+(``flow/opu_top/global_route_pre.tcl``) the count fell to 154 after five
+passes, 85 after ten, 65 after twenty, and 81 gcell-tracks were left after
+all thirty (22.4 min, 6 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1015039        236278           23.28%             1 /  0 /  4
+   M4              972003        239062           24.59%             2 /  0 / 18
+   M5             1099651        363719           33.08%             1 /  1 /  6
+   M6             1192750        397418           33.32%             2 /  0 / 53
+   M7             1194090        164064           13.74%             0 /  0 /  0
+   Total          6599273       1746502           26.47%             6 /  1 / 81
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+ORFS stops the stage there. The top's global route now runs with
+``GENERATE_ARTIFACTS_ON_FAILURE``, which writes the database as it stands and
+lets the detailed router take the rest; that path skips the stage's hook and
+antenna repair. This run's database is the one ORFS wrote on the failure
+(``5_1_grt-failed.odb``), which is the same state that setting writes. So the
+top goes to detailed routing with 81 gcell-tracks of overflow, against the
+rule of no overflow before it.
