@@ -61,13 +61,8 @@ top-cts: top-place
 	$(call opu_top_stage,cts,do-cts,place,flow/opu_top/cts_pre.tcl,$(OPU_TOP_RESULTS)/4_cts.odb)
 	@cp $(OPU_TOP_RESULTS)/4_cts.odb $(OPU_TOP_WORK)/opu_top.cts.odb
 
-# Global routing of the top leaves a few dozen gcells over capacity by a track
-# or two beside the box input pins (run record: Top clock tree, second design).
-# ORFS would stop there; with GENERATE_ARTIFACTS_ON_FAILURE it writes the routed
-# database as it stands and the detailed router takes the rest. That skips the
-# stage's own hook and antenna repair. Its key covers this file for the setting.
 top-grt: top-cts
-	$(call opu_top_stage,grt,GENERATE_ARTIFACTS_ON_FAILURE=1 do-5_1_grt,cts,flow/top.mk flow/opu_top/global_route_pre.tcl flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
+	$(call opu_top_stage,grt,do-5_1_grt,cts,flow/opu_top/global_route_pre.tcl flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call opu_top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$(OPU_TOP_RESULTS)/5_route.odb)

@@ -129,10 +129,10 @@ all thirty (22.4 min, 6 threads):
    Total          6599273       1746502           26.47%             6 /  1 / 81
    [ERROR GRT-0116] Global routing finished with congestion.
 
-ORFS stops the stage there. The top's global route now runs with
-``GENERATE_ARTIFACTS_ON_FAILURE``, which writes the database as it stands and
-lets the detailed router take the rest; that path skips the stage's hook and
-antenna repair. This run's database is the one ORFS wrote on the failure
-(``5_1_grt-failed.odb``), which is the same state that setting writes. So the
-top goes to detailed routing with 81 gcell-tracks of overflow, against the
-rule of no overflow before it.
+ORFS stops the stage there, and the database it writes on that failure holds
+no routes: the detailed route stage refused it ("Global routing failed").
+The top's global route therefore runs with ``-allow_congestion`` and ten
+passes (85 gcells were left after ten in the run above, 81 after thirty),
+keeps its routes, and the detailed router takes the rest. The top goes to
+detailed routing with that overflow, against the rule of no overflow before
+it.

@@ -10,18 +10,16 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 
 ![placed top: control column on the west, eight banks in the spine, tiles above and below](runs/top_placed.png)
 
-The design is **not signed off**. This revision routes the tile to GDS and
-runs its full sign-off (S1), which failed three checks on small items (one
-overloaded buffer's slew, unbuffered `scan_out` ports, two ungated port
-registers off the mean clock arrival). A scripted ECO on the routed database
-(E1) mends all three, and every layout and timing check passes on it (S2).
-The
-top is built through its clock tree on the routed tile's views. That tree,
-balanced against the tiles' own insertion, reaches the top's registers near
-790 ps at the slow corner, hold misses by up to 260 ps after it, and hold
-repair runs out of buffers. Global routing of the top then stops on a small
-overflow, so the top has no routed GDS and no full sign-off run yet. The run
-records in `runs/` give the causes.
+The design is **not signed off** as a whole. The tile is: its full sign-off
+on the ECO'd routed tile (S4) ends in SIGNOFF PASS, with its figures recorded
+in `runs/signoff.csv`. The top's clock tree was rebuilt in this revision
+(TC2): the tiles and SRAMs are off the tree builder's macro tree, each tile
+pin has a chain of its own timed against the tile's insertion, and the top's
+registers sit at 691 ps instead of 790 ps at the slow corner. After the tree
+the flow reads setup -145.1 ps and hold -109.5 ps (TNS -16.5 ns and -2.8 ns),
+mostly on the box inputs and the reset input. Global routing leaves 81
+gcell-tracks of overflow beside the box input pins, and the top goes on to
+detailed routing with them. The run records in `runs/` give the causes.
 
 ## RTL freeze
 
@@ -38,8 +36,8 @@ measured at the freeze are:
 
 Figures come from the runs named in the last column. "Not run" means that no
 run has measured it yet. Sign-off runs are `signoff run` 1.6d; S1 is the
-tile's full run on run R6, S2 the layout and timing checks on its ECO E1. The top has no routed database, so none of its
-sign-off checks beyond function and constraints has run.
+tile's full run on run R6, S2 the layout and timing checks on its ECO E1, S3
+and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -47,15 +45,15 @@ sign-off checks beyond function and constraints has run.
 | eight-block boxes per 1,000 cycles | at least 950 | 1,000 | same, run `boxrate` |
 | box-to-predicate latency | at most 18 cycles | 16 | same, run `latency` |
 | random large boxes, bank operations per 1,000 cycles | recorded, no goal | 6,753 | same, run `workload` |
-| bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at the tile | `signoff --only bench`; S1 `gatesim` |
+| bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at the tile | `signoff --only bench`; S4 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | `signoff --only mutants` |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
 | tile cells (synthesized) | about 26,000 | 26,223 | S1 `synth_cells` |
 | top cells of its own (synthesized) | about 17,000 | 29,849 (previous top RTL) | `make top-synth` |
-| tile setup / hold WNS, extracted, every mode and corner | not negative | +4.7 / +5.8 ps (+4.9 / +2.6 before the ECO) | S2 (S1) |
-| tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S2 (S1) |
+| tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
+| tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
 | top setup / hold WNS | not negative | not routed; after the tree -133.0 / -153.6 ps (flow's estimate, setup repair only) | run TC1 |
-| tile DRC, LVS, equivalence | clean | clean | S1, S2 |
+| tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
 | top DRC, LVS, equivalence | clean | not run (not routed) | |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
 | tile outline, aspect | aspect at most 1.2 | 93.96 x 93.96 um | `flow/opu_tile/config.mk` |
@@ -65,8 +63,8 @@ sign-off checks beyond function and constraints has run.
 | SRAM enables without an access, idle and workload | none | idle none; workload 3,382 unused reads per intake slice | `make macro-enables` |
 | idle / partial-load power against full load | at most 15% / 30% | 10.5% / 19.3% of 86.9 mW (estimate: top after its tree, parasitics from placement) | `power_ratio.py`, run record "Own checks" |
 | static IR drop at 1.25 x full load | at most 3% per rail | VDD 2.46%, VSS 2.37% (estimate, same top database); the top alone is over its 2.0% share | `ir_map.py`, same record |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top not run | S1 |
-| tile power, sign-off workload | recorded | 6.98 mW | S2 |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top not run | S4 |
+| tile power, sign-off workload | recorded | 6.98 mW | S4 |
 | scan shift through every chain | all chains | tile 4 of 4 (routed); top 16 of 16 (placed top) | `make scan-shift-tile`, `scan_shift.py` |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
 | flat timing across both levels | not negative | setup -134.4 ps, hold -259.9 ps (top's tree-stage netlist, parasitics from placement) | `flat_timing.py`, same record |
