@@ -36,7 +36,7 @@ define opu_top_stage
 	else \
 	  rm -f $(OPU_TOP_KEYS)/$(1).key; \
 	  start=$$(date +%s); \
-	  $(OPU_TOP_ORFS) $(2) || exit 1; \
+	  $(if $(2),$(OPU_TOP_ORFS) $(2),( $(OPU_TOP_GRT_RUN) )) || exit 1; \
 	  echo "$$key" > $(OPU_TOP_KEYS)/$(1).key; \
 	  echo "opu_top $(1): $$(( $$(date +%s) - start )) s"; \
 	fi
@@ -61,8 +61,15 @@ top-cts: top-place
 	$(call opu_top_stage,cts,do-cts,place,flow/opu_top/cts_pre.tcl,$(OPU_TOP_RESULTS)/4_cts.odb)
 	@cp $(OPU_TOP_RESULTS)/4_cts.odb $(OPU_TOP_WORK)/opu_top.cts.odb
 
+# Global route runs the project's own session (flow/opu_top/grt_run.tcl), keyed like
+# an ORFS stage, because ORFS's stops on the congestion the top leaves.
+OPU_TOP_GRT_RUN = cd $(FLOW_HOME) && . $(OPU_TOP_VARS) && \
+  export SCRIPTS_DIR=$(FLOW_HOME)/scripts RESULTS_DIR=$(OPU_TOP_RESULTS) REPORTS_DIR=$(OPU_TOP_REPORTS) \
+    LOG_DIR=$(OPU_TOP_WORK)/logs/asap7/opu_top/base OBJECTS_DIR=$(OPU_TOP_WORK)/objects/asap7/opu_top/base && \
+  $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) \
+    -log $(OPU_TOP_WORK)/logs/asap7/opu_top/base/5_1_grt.log $(CURDIR)/flow/opu_top/grt_run.tcl > /dev/null
 top-grt: top-cts
-	$(call opu_top_stage,grt,do-5_1_grt,cts,flow/opu_top/global_route_pre.tcl flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
+	$(call opu_top_stage,grt,,cts,flow/opu_top/grt_run.tcl flow/opu_top/global_route_pre.tcl flow/opu_top/global_route.tcl,$(OPU_TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call opu_top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$(OPU_TOP_RESULTS)/5_route.odb)

@@ -131,8 +131,26 @@ all thirty (22.4 min, 6 threads):
 
 ORFS stops the stage there, and the database it writes on that failure holds
 no routes: the detailed route stage refused it ("Global routing failed").
-The top's global route therefore runs with ``-allow_congestion`` and ten
-passes (85 gcells were left after ten in the run above, 81 after thirty),
-keeps its routes, and the detailed router takes the rest. The top goes to
-detailed routing with that overflow, against the rule of no overflow before
-it.
+With ``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS``, the first route passed,
+but the incremental route that closes the stage's power recovery stopped on
+the same congestion (GRT-0116). The top's global route is therefore the
+project's own session (``flow/opu_top/grt_run.tcl``): the same hooks, ten
+passes, ``-allow_congestion``, no timing repair (as before) and no antenna
+repair (the kit has no antenna rules). It ran in 11 min on 6 threads and left
+119 gcell-tracks over capacity, which go to the detailed router, against the
+rule of no overflow before it:
+
+.. code-block:: text
+
+   M2             1015039        234540           23.11%             1 /  0 /  1
+   M4              972003        236768           24.36%             3 /  0 / 42
+   M5             1099651        355179           32.30%             0 /  1 /  2
+   M6             1192750        399411           33.49%             3 /  0 / 74
+   M7             1194090        160033           13.40%             0 /  0 /  0
+   Total          6599273       1724810           26.14%             7 /  1 / 119
+
+At global-route parasitics the flow reads setup -258.7 ps (TNS -53.1 ns)
+and hold -92.5 ps. The worst setup paths run from the box record's
+registers through the intake's logic into the intake register files' write
+data: the launching branch is clocked at 832.5 ps and the register file at
+630.3 ps, against the 40 ps that the file's earlier clock was meant to take.

@@ -76,13 +76,8 @@ export POST_CTS_TCL = $(OPU_FLOW_DIR)/cts.tcl
 # Signals stay on M2 to M7, because M8 and M9 carry the bump straps. ORFS stops
 # global routing with an error while overflow remains.
 export MAX_ROUTING_LAYER = M7
-# Global routing leaves a few dozen gcells over capacity by a track or two
-# beside the box input pins (81 gcell-tracks after 30 passes, 85 after 10, run
-# record: Top clock tree, second design). ORFS stops the stage on them, and a
-# database written on that failure holds no routes for the detailed router.
-# The stage therefore keeps its routes with the congestion, after 10 passes,
-# and the detailed router takes the rest.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing runs the project's own session (grt_run.tcl, see flow/top.mk),
+# which reads these two hooks.
 export PRE_GLOBAL_ROUTE_TCL = $(OPU_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OPU_FLOW_DIR)/global_route.tcl
 # The repair at global-route parasitics would run hold repair into the same
