@@ -52,7 +52,7 @@ and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
 | top cells of its own (synthesized) | about 17,000 | 29,849 (previous top RTL) | `make top-synth` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
 | tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
-| top setup / hold WNS | not negative | not routed; after the tree -133.0 / -153.6 ps (flow's estimate, setup repair only) | run TC1 |
+| top setup / hold WNS | not negative | after the tree -145.1 / -109.5 ps, at global route -258.7 / -92.5 ps (flow's estimates); TC1 after its tree -133.0 / -153.6 ps | run TC2 (TC1) |
 | tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
 | top DRC, LVS, equivalence | clean | not run (not routed) | |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
@@ -119,23 +119,27 @@ Each flow stage runs again only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- The top's clock tree. The tree builder balances the tiles' clock pins
-  against their internal insertion (about 370 ps), so the top's registers sit
-  near 790 ps at the slow corner, with 5% derates on all of it. Gated
-  branches differ by up to about 270 ps at the fast corner, and hold misses by
-  up to 260 ps (1,964 data, 1,691 scan and 1,586 SRAM input endpoints in the
-  functional mode at the fast corner, on the tree stage). Hold repair ran out
-  of buffers at 9,148, so the tree stage repairs setup only.
-- The top's global route stops on one or two tracks of overflow in 162 to
-  343 gcells along the tiles' spine edges, so the top has no routed GDS.
+- The top's clock tree (TC2). The tree builder's gated branches differ by
+  about -65 to +69 ps at the slow corner, and some by different amounts at
+  the fast one (the box record's branch +77 ps at the fast corner and -91 ps
+  at the slow one against the port budgets' reference register). Hold repair
+  then puts delay cells on the box inputs that their setup cannot spare, and
+  the five ungated reset taps, behind 16 balancing buffers, miss hold on
+  `rst_n` by 109.5 ps. With plain buffers instead of delay cells, hold repair
+  fixed every miss but its 6,414 buffers did not fit beside the box input pins.
+- The SRAMs are clocked 40 ps before the registers' mean to spare their
+  inputs' hold buffers; the intake register files' write data comes from the
+  box record's registers through logic and misses setup by up to 259 ps at
+  global route. The tree hook's comment says that the SRAMs' inputs come from
+  registers beside them, which is wrong for the intake register files.
+- The top's global route leaves 119 gcell-tracks over capacity beside the box
+  input pins (370 inputs within about 50 um of the west edge), and detailed
+  routing takes them; global routing is the project's own session, because
+  ORFS's stage stops on that congestion.
 - Setup at the top misses on clock-gate enables fed from inputs with large
-  budgets (`upd_*` at 489 ps into the update path's pin gate) and on paths
-  that lose the derate on the long tree.
+  budgets and on the box record paths above.
 - The tile's routed utilization is 55.6%, not 58%: the outline was sized for
   more repair growth than the run needed.
-- The tile's result is its ECO (E1), checked by S2 on layout and timing
-  only; its full run with the function checks, and the record row in
-  `runs/signoff.csv`, are still to come.
 - The top still broadcasts the four fraction bits of each edge's start value,
   which the tiles do not read (24 unread tile inputs, allowed in the tile's
   sign-off).
