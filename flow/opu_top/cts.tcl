@@ -292,8 +292,10 @@ puts "opu_top: $::opu_tile_buffer_count buffers on the tiles' clock chains, $::o
 # 50 ps of hold at every corner, and their registers sit at the mean, so the
 # earlier clock takes most of the hold buffering off their pin channels (with
 # the SRAMs at the mean, hold repair left 330 buffers that detailed placement
-# could not place). Their inputs come from registers beside them and give up
-# the 40 ps; their read paths gain it. A register file's read and write clock
+# could not place). Their inputs give up the 40 ps and their read paths gain
+# it. The banks' inputs come from registers beside them; the intake register
+# files' write data comes from the box record's registers through logic, and
+# those paths pay the 40 ps in full. A register file's read and write clock
 # pins share one chain.
 set sram_target [expr {$clk_mean - 40.0}]
 dict for {net_name entry} $free_nets {
