@@ -130,8 +130,7 @@ Each flow stage runs again only when the content of its inputs changes.
 - The SRAMs are clocked 40 ps before the registers' mean to spare their
   inputs' hold buffers; the intake register files' write data comes from the
   box record's registers through logic and misses setup by up to 259 ps at
-  global route. The tree hook's comment says that the SRAMs' inputs come from
-  registers beside them, which is wrong for the intake register files.
+  global route.
 - The top's global route leaves 119 gcell-tracks over capacity beside the box
   input pins (370 inputs within about 50 um of the west edge), and detailed
   routing takes them; global routing is the project's own session, because
