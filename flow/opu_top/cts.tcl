@@ -403,6 +403,10 @@ detailed_placement
 # 400, but chains of HB4xp67 on input ports (about 35 ps each at the fast
 # corner and 140 to 190 ps at the slow one) cost setup up to 159 ps there.
 read_sdc $::env(OPU_TOP_SDC)
+# The tiles' views carry no slew limit on their inputs, so repair left the
+# wires to the far tiles' test_mode and scan_in pins unbuffered (up to 2.35 ns
+# of slew at global route in TC3). Every pin gets the kit's 320 ps here.
+set_max_transition 320 [current_design]
 estimate_parasitics -placement
 # Slew and capacitance first: without it, the first trials of this stage left
 # 32 pins over the 320 ps slew limit, up to 428 ps on a payload gate's enable.
@@ -441,6 +445,21 @@ foreach inst $clock_gates {
   $inst setDoNotTouch 0
 }
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+
+# first reset tap
+# Hold repair delays every load of a net that is under its margin, and takes
+# the buffer out again when a load's setup suffers. rst_n also feeds
+# core_hold, which has no setup to spare at the slow corner, so in TC3 the tap
+# kept its hold miss (-150 ps). A buffer of the tap's own lets repair delay it
+# alone.
+set tap_pin [get_pins {u_reset.tap_n[0]$_DFF_P_/D}]
+if {[llength $tap_pin] != 1} {
+  error "opu_top: the first reset tap's D pin is not in the netlist"
+}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $tap_pin \
+  -buffer_name opu_reset_tap_buffer -net_name opu_reset_tap
+estimate_parasitics -placement
+
 if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
   puts "opu_top: hold repair stopped: $message"
 }
