@@ -1,5 +1,5 @@
-Tile sign-off on the ECO variant (S3, S4)
-=========================================
+Tile sign-off on the ECO variant (S3, S4, S5)
+=============================================
 
 Both runs are full ``signoff run signoff/opu_tile.toml`` runs (signoff 1.6d,
 four cores) on the tile's result, the ECO variant as the committed
@@ -38,3 +38,23 @@ run time (S4)               26.5 min
 The tile's own checks that sign-off does not make are unchanged by these runs:
 its routed utilization after the keep-out is 55.6% against 58% (pending row
 ``tile_utilization``).
+
+S5: the tile built again
+------------------------
+
+The build folder was lost with its machine, so the tile ran again from
+synthesis on the committed files (8 threads, 4 for the ECO): synthesis 76 s,
+floorplan 82 s, placement 313 s, tree 132 s, global route 318 s, detailed
+route 1,693 s, final 142 s, and the ECO 54 min, one session of which stopped
+with DRT-1231 on ``u_eval.setup_col_value[129]$_DFF_P_/D`` and ran again. The
+routed tile's flow figure (setup +4.85 ps) and its slow view's clock tree
+paths (313.4 to 376.5 ps on the rising edge) equal the first build's.
+
+S5 is a full run on it (three cores, 22.5 min) without ``--record``, and it
+repeats S4's figures exactly:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4652.6 wire_length_um=1.5421e+05 power_mw=6.9765
+     period_ns=0.88889 setup_slack_ns=0.004622 hold_slack_ns=0.006883 timed_endpoints=23373
+   SIGNOFF PASS opu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
