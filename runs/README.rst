@@ -49,7 +49,7 @@ as the tile's: setup at the slow corner with 5% derates (10% on the SRAMs) and
 clocks before the tree. Cell area leaves out taps and end caps. Utilization
 counts the standard cells with taps over the core less the macros. Global
 routing of the placement of TP6 ended with no overflow (top_place_02). From
-TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 and TC2 6); TC0 is the trial of the
+TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 to TC4 6); TC0 is the trial of the
 tree hook on the tile's tree-stage views, and TC1's tree figures are after
 setup repair only, in the flow's reading of the SDC.
 
@@ -71,6 +71,12 @@ TC1     frozen     tile R6      tree        -133.0     -1,882     -153.6     not
 TC2     frozen     tile E2      placed      +0.0       0          -43.3      not kept     not kept    top_cts_02
 TC2     frozen     tile E2      tree        -145.1     -16,500    -109.5     not kept     not kept    top_cts_02
 TC2     frozen     tile E2      global rt.  -258.7     -53,100    -92.5      not kept     not kept    top_cts_02
+TC3     frozen     S5 tree      placed      -0.2       -0.2       -49.4      not kept     not kept    top_route_01
+TC3     frozen     S5 tree      tree        -141.5     -14,546    -150.1     not kept     not kept    top_route_01
+TC3     frozen     S5 tree      global rt.  -248.7     -21,239    -139.5     not kept     not kept    top_route_01
+TC4     frozen     tile S5      placed      +0.0       0          -43.3      not kept     not kept    top_route_01
+TC4     frozen     tile S5      tree        -145.1     -16,635    -22.1      not kept     not kept    top_route_01
+TC4     frozen     tile S5      global rt.  -237.7     -50,305    -41.2      not kept     not kept    top_route_01
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so

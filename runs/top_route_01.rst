@@ -1,0 +1,117 @@
+Top to detailed routing (TC3, TC4)
+==================================
+
+The build folder was lost with its machine, so the tile and the top ran
+again from synthesis. The tile repeated its earlier results exactly (S5 in
+tile_signoff_01). To have the top routed within the session, TC3 started on
+the tile's views written after its tree, while the tile went on through
+routing and its ECO, and TC4 started again on the ECO'd tile's views once
+they were written. Both used 6 threads.
+
+TC3: the tile's tree-stage views
+--------------------------------
+
+The tree-stage view puts the tile's insertion at 376.3 ps (midway between
+329.6 and 423.1 ps on the rising edge), 31.4 ps over the routed tile's
+344.9 ps. The top's tree times the tile pins against that figure, so in TC3
+the tiles' registers run about 31 ps ahead of the top's, against the views
+that sign-off reads. The tree hook was TC2's.
+
+.. code-block:: text
+
+   opu_top: registers' mean 482.1 ps, tile insertion 376.3 ps, latest tile pin 330.7 ps
+   opu_top: registers' mean 721.2 ps after 9 delay buffers at the port
+   [INFO RSZ-0032] Inserted 306 hold buffers.
+   worst slack max -141.5
+   worst slack min -150.1
+
+Hold kept its miss on ``rst_n`` into ``u_reset.tap_n[0]``. A one-corner
+study of the tree database found no protected cell on that path and setup
+slack of +295 ps at the tap. The port net also feeds ``core_hold``, whose
+paths into the gate enables miss setup at the slow corner, and hold repair
+buffers every load of the net under its margin, then takes the buffer out
+again when that setup suffers. A buffer of the tap's own, tried in memory,
+let repair fix it with two delay cells.
+
+The same study read the slew at every pin with the kit's 320 ps limit set on
+the design. The tiles' views carry no slew limit on their inputs, so the wires
+to the far tiles' ``test_mode`` pins (up to 2.35 ns of slew at global route)
+and to tile 7's ``scan_in[0]`` (2.05 ns, a 681 ps wire from the control
+column) had never been buffered.
+
+Global routing left 88 gcell-tracks over capacity (M4 56, M6 32), all beside
+the box input pins, with setup at -248.7 ps (TNS -21.2 ns) and hold at
+-139.5 ps at its parasitics. The worst setup paths, at the slow corner:
+
+============================================  =======================  =====  ==================
+from                                          to                       paths  slack (ps)
+============================================  =======================  =====  ==================
+``u_box_input.record_box[*]``                 intake slice 7 data      9      -223.2 to -248.7
+``box_data[*]`` ports                         ``record_box[*]``        10     -160.1 to -207.5
+``u_control.response_data[9]``                tile 7 ``scan_in[0]``    1      -182.7
+============================================  =======================  =====  ==================
+
+On the worst one the launching register's clock arrives at 951.3 ps and
+slice 7's write clock at 692.0 ps, and the data path takes 885.1 ps, mostly
+delay cells from hold repair. Global routing added about 95 ps to that skew
+(one leaf buffer's input wire grew from 7 to 83 ps in the control column) and
+110 ps to the data path.
+
+Detailed routing converged slowly. It started at 19,751 violations, had 326
+after seven iterations and 33 after twenty, and then stayed between 18 and 36
+through the 45th of its 64 iterations, while each "stubborn tiles" iteration
+took about 12 minutes. The violations that remain are shorts and spacing on M4
+and M6 between x 0 and 9 um at y 122 to 127 um, where the pins of intake
+slice 1 face the die's west edge across a 7 um channel that also carries the
+box input pins:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_intake.g_slice\[1\].u_ram.read_data\[50\] net:VSS
+     bbox = (7.0960, 126.1920) - (8.8190, 126.2160) on Layer M4
+   violation type: Metal Spacing
+     srcs: net:box_data[340] net:VSS
+     bbox = (0.0000, 124.8320) - (0.1710, 124.8390) on Layer M6
+
+The west intake stack's pin channel is the cause of both the global-route
+overflow and the router's tail. Widening it needs a wider control column,
+and with the die's sides on a 25 um grid, a die of 450 um instead of 425 um.
+
+TC4: the ECO'd tile's views
+---------------------------
+
+TC4 ran from synthesis on the ECO'd tile's views (insertion 344.9 ps, as in
+TC2) with two changes to the tree hook: the first reset tap gets a buffer of
+its own before hold repair, and the kit's 320 ps slew limit is set on every
+pin before slew repair.
+
+==========================  ===============  ===============  ===============
+figure                      TC2              TC3              TC4
+==========================  ===============  ===============  ===============
+tile views                  ECO (E2)         tree stage       ECO (S5)
+registers' mean (slow)      691.1 ps         721.2 ps         691.1 ps
+setup after the tree        -145.1 ps        -141.5 ps        -145.1 ps
+hold after the tree         -109.5 ps        -150.1 ps        -22.1 ps
+pins over 320 ps, tree      not measured     10 (kit limits)  2 (every pin)
+global-route overflow       119              88               117
+setup at global route       -258.7 ps        -248.7 ps        -237.7 ps
+setup TNS at global route   -53.1 ns         -21.2 ns         -50.3 ns
+hold at global route        -92.5 ps         -139.5 ps        -41.2 ps
+==========================  ===============  ===============  ===============
+
+TC4's tree and global route took 525 s and 343 s. Its detailed routing
+started from the same floorplan and met the same slow convergence.
+
+Stage times
+-----------
+
+===========  =========  =========
+stage        TC3        TC4
+===========  =========  =========
+synthesis    105 s      63 s
+floorplan    95 s       70 s
+placement    705 s      536 s
+tree         459 s      525 s
+global rt.   285 s      343 s
+===========  =========  =========
