@@ -11,15 +11,16 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 ![placed top: control column on the west, eight banks in the spine, tiles above and below](runs/top_placed.png)
 
 The design is **not signed off** as a whole. The tile is: its full sign-off
-on the ECO'd routed tile (S4) ends in SIGNOFF PASS, with its figures recorded
-in `runs/signoff.csv`. The top's clock tree was rebuilt in this revision
-(TC2): the tiles and SRAMs are off the tree builder's macro tree, each tile
-pin has a chain of its own timed against the tile's insertion, and the top's
-registers sit at 691 ps instead of 790 ps at the slow corner. After the tree
-the flow reads setup -145.1 ps and hold -109.5 ps (TNS -16.5 ns and -2.8 ns),
-mostly on the box inputs and the reset input. Global routing leaves 81
-gcell-tracks of overflow beside the box input pins, and the top goes on to
-detailed routing with them. The run records in `runs/` give the causes.
+on the ECO'd routed tile ends in SIGNOFF PASS (S4, and S5 on the same tile
+built again from an empty build folder), with its figures recorded in
+`runs/signoff.csv`. The top has no routed database yet. Its tree (TC4, on
+the ECO'd tile's views) reads setup -145.1 ps and hold -22.1 ps in the
+flow's estimate, and global routing leaves 117 gcell-tracks of overflow
+beside the box input pins. Detailed routing of the same floorplan (TC3) had
+17 to 36 violations left from its 20th iteration on, all at the west intake
+stack's pins along the die's edge, where each late iteration took 12 to 25
+minutes, so it did not end within the session. The run records in `runs/`
+give the causes.
 
 ## RTL freeze
 
@@ -52,7 +53,7 @@ and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
 | top cells of its own (synthesized) | about 17,000 | 29,849 (previous top RTL) | `make top-synth` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
 | tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
-| top setup / hold WNS | not negative | after the tree -145.1 / -109.5 ps, at global route -258.7 / -92.5 ps (flow's estimates); TC1 after its tree -133.0 / -153.6 ps | run TC2 (TC1) |
+| top setup / hold WNS | not negative | after the tree -145.1 / -22.1 ps, at global route -237.7 / -41.2 ps (flow's estimates); TC2 at global route -258.7 / -92.5 ps | run TC4 (TC2) |
 | tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
 | top DRC, LVS, equivalence | clean | not run (not routed) | |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
@@ -119,22 +120,25 @@ Each flow stage runs again only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- The top's clock tree (TC2). The tree builder's gated branches differ by
-  about -65 to +69 ps at the slow corner, and some by different amounts at
-  the fast one (the box record's branch +77 ps at the fast corner and -91 ps
-  at the slow one against the port budgets' reference register). Hold repair
-  then puts delay cells on the box inputs that their setup cannot spare, and
-  the five ungated reset taps, behind 16 balancing buffers, miss hold on
-  `rst_n` by 109.5 ps. With plain buffers instead of delay cells, hold repair
-  fixed every miss but its 6,414 buffers did not fit beside the box input pins.
+- The top's clock tree. The tree builder's gated branches differ by about
+  -48 to +58 ps at the slow corner and -28 to +32 ps at the fast one (TC3's
+  tree), and global routing moves some further (the box gate's branch to
+  +72 ps at the slow corner). Hold repair then puts delay cells on the box
+  inputs and the intake write data that their setup cannot spare.
 - The SRAMs are clocked 40 ps before the registers' mean to spare their
   inputs' hold buffers; the intake register files' write data comes from the
-  box record's registers through logic and misses setup by up to 259 ps at
-  global route.
-- The top's global route leaves 119 gcell-tracks over capacity beside the box
-  input pins (370 inputs within about 50 um of the west edge), and detailed
-  routing takes them; global routing is the project's own session, because
-  ORFS's stage stops on that congestion.
+  box record's registers through logic and misses setup by up to 249 ps at
+  global route (TC3; 238 ps in TC4).
+- The top's global route leaves 88 to 119 gcell-tracks over capacity beside
+  the box input pins (TC2 to TC4), and detailed routing of TC3 then kept 17 to
+  36 shorts and spacing violations at the west intake stack's pins for more
+  than 30 iterations. The west channel is 7 um wide and also takes the box
+  input pins. Global routing is the project's own session, because ORFS's
+  stage stops on that congestion.
+- TC3 was built on the tile's tree-stage views, whose insertion (376.3 ps)
+  is 31.4 ps over the routed tile's (344.9 ps), so its tiles run ahead of
+  its registers by that much against the views that sign-off reads. TC4 is
+  built on the ECO'd tile's views.
 - Setup at the top misses on clock-gate enables fed from inputs with large
   budgets and on the box record paths above.
 - The tile's routed utilization is 55.6%, not 58%: the outline was sized for
