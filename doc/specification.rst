@@ -398,7 +398,9 @@ The die's sides are multiples of 25 um. With the 93.96 um tile the die is
 425 x 300 um: four tiles with 2 um channels and a 42.7 um control column give
 the width, two tile rows and a 111 um spine the height, each rounded up to
 25 um. The bank pin channels are 14.7 um wide, and the intake macros stand in
-two stacks of four with 7 um pin channels.
+two stacks of four, each with its pin channel on its west side: 12 um between
+the west stack and the die's edge, which also takes the box input pins, and
+7 um between the stacks.
 
 Pins. Box input and predicate on the west edge, ``clk`` and ``rst_n`` on the
 west edge at the spine, block updates on the south edge under the control

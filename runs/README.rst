@@ -49,7 +49,7 @@ as the tile's: setup at the slow corner with 5% derates (10% on the SRAMs) and
 clocks before the tree. Cell area leaves out taps and end caps. Utilization
 counts the standard cells with taps over the core less the macros. Global
 routing of the placement of TP6 ended with no overflow (top_place_02). From
-TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 to TC4 6); TC0 is the trial of the
+TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 to TC5 6); TC0 is the trial of the
 tree hook on the tile's tree-stage views, and TC1's tree figures are after
 setup repair only, in the flow's reading of the SDC.
 
@@ -74,9 +74,13 @@ TC2     frozen     tile E2      global rt.  -258.7     -53,100    -92.5      not
 TC3     frozen     S5 tree      placed      -0.2       -0.2       -49.4      not kept     not kept    top_route_01
 TC3     frozen     S5 tree      tree        -141.5     -14,546    -150.1     not kept     not kept    top_route_01
 TC3     frozen     S5 tree      global rt.  -248.7     -21,239    -139.5     not kept     not kept    top_route_01
+TC3     frozen     S5 tree      detail rt.  stopped    none       none       none         none        top_route_01
 TC4     frozen     tile S5      placed      +0.0       0          -43.3      not kept     not kept    top_route_01
 TC4     frozen     tile S5      tree        -145.1     -16,635    -22.1      not kept     not kept    top_route_01
 TC4     frozen     tile S5      global rt.  -237.7     -50,305    -41.2      not kept     not kept    top_route_01
+TC5     frozen     tile S5      placed      +0.4       0          -44.2      not kept     not kept    top_route_01
+TC5     frozen     tile S5      tree        -96.7      -6,400     -19.2      not kept     not kept    top_route_01
+TC5     frozen     tile S5      global rt.  -109.1     -8,563     -42.9      not kept     not kept    top_route_01
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so
@@ -86,3 +90,10 @@ top_place_01, not a circuit figure. TP4 used the tile's first views after its
 clock tree, TP5 those of tile run R5. TP6 ran again from synthesis after
 comment changes in the SDC and the grid script, and repeated TP5's figures
 exactly.
+
+Global routing left 119 gcell-tracks over capacity in TC2, 88 in TC3, 117
+in TC4 and none in TC5, whose west intake channel is 12 um wide instead of
+7 um. TC3's detailed route was stopped in its 54th iteration with 17
+violations; TC4's was stopped after TC3 had shown the same floorplan's tail.
+TC3 was built on the tile's tree-stage views, TC4 and TC5 on the views of
+the ECO'd tile that S5 signed off.

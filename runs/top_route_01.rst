@@ -1,5 +1,5 @@
-Top to detailed routing (TC3, TC4)
-==================================
+Top to detailed routing (TC3, TC4, TC5)
+=======================================
 
 The build folder was lost with its machine, so the tile and the top ran
 again from synthesis. The tile repeated its earlier results exactly (S5 in
@@ -58,9 +58,10 @@ delay cells from hold repair. Global routing added about 95 ps to that skew
 110 ps to the data path.
 
 Detailed routing converged slowly. It started at 19,751 violations, had 326
-after seven iterations and 33 after twenty, and then stayed between 18 and 36
-through the 45th of its 64 iterations, while each "stubborn tiles" iteration
-took about 12 minutes. The violations that remain are shorts and spacing on M4
+after seven iterations and 33 after twenty, and then stayed between 17 and 36.
+The "stubborn tiles" iterations grew from about 12 minutes to more than 55,
+and the run was stopped in its 54th iteration (of 64), 4 h 15 min after it
+started, with 17 violations after the 53rd. The violations that remain are shorts and spacing on M4
 and M6 between x 0 and 9 um at y 122 to 127 um, where the pins of intake
 slice 1 face the die's west edge across a 7 um channel that also carries the
 box input pins:
@@ -101,17 +102,60 @@ hold at global route        -92.5 ps         -139.5 ps        -41.2 ps
 ==========================  ===============  ===============  ===============
 
 TC4's tree and global route took 525 s and 343 s. Its detailed routing
-started from the same floorplan and met the same slow convergence.
+started from the same floorplan and was stopped once TC3 had shown the tail.
+
+TC5: a wider channel at the west intake stack
+---------------------------------------------
+
+TC5 is TC4 with two floorplan changes aimed at the cause above. Both
+intake stacks move 5 um east, so the channel between the west stack and the
+die's edge is 12 um instead of 7 um (the channel between the stacks keeps its
+7 um, and the east stack still ends 6.9 um inside the control column). The box pins may
+use the west edge from 45 um below the spine up to the clock pin, where they
+had only the spine's lower half. The pin placer still keeps them near their
+registers, between about 87 and 155 um. Global routing then ends with no
+overflow on any layer, and timing improves at every stage:
+
+.. code-block:: text
+
+   M4              970956        234280           24.13%             0 /  0 /  0
+   M6             1192750        389671           32.67%             0 /  0 /  0
+   Total          6599024       1667961           25.28%             0 /  0 /  0
+
+==========================  ===============  ===============
+figure                      TC4              TC5
+==========================  ===============  ===============
+setup, placed               +0.0 ps          +0.4 ps
+hold, placed                -43.3 ps         -44.2 ps
+registers' mean (slow)      691.1 ps         676.9 ps
+setup after the tree        -145.1 ps        -96.7 ps
+setup TNS after the tree    -16.6 ns         -6.4 ns
+hold after the tree         -22.1 ps         -19.2 ps
+global-route overflow       117              0
+setup at global route       -237.7 ps        -109.1 ps
+setup TNS at global route   -50.3 ns         -8.6 ns
+hold at global route        -41.2 ps         -42.9 ps
+==========================  ===============  ===============
+
+The box record paths into the intake no longer lead. At global route the
+worst setup paths are inside dispatch (``hold_rows`` into ``stage_corner`` of
+edges 0 and 5, down to -109.1 ps), ``upd_valid`` into the MBIST control
+gate's enable (-104.4 ps), dispatch's ``order_mask`` into the payload gate
+(-100.7 ps) and ``box_valid`` into the box input's ``used_q`` (-99.0 ps).
+Hold repair at the tree needed 1,611 buffers for 5,713 endpoints, and two
+nets were left over the slew limit (up to 470 ps on ``wire18306/A``). The
+floorplan and pin checks (``make top-check-floorplan`` and its bad case)
+pass on TC5's placement. TC5 has not been routed in detail.
 
 Stage times
 -----------
 
-===========  =========  =========
-stage        TC3        TC4
-===========  =========  =========
-synthesis    105 s      63 s
-floorplan    95 s       70 s
-placement    705 s      536 s
-tree         459 s      525 s
-global rt.   285 s      343 s
-===========  =========  =========
+===========  =========  =========  =========
+stage        TC3        TC4        TC5
+===========  =========  =========  =========
+synthesis    105 s      63 s       70 s
+floorplan    95 s       70 s       72 s
+placement    705 s      536 s      452 s
+tree         459 s      525 s      606 s
+global rt.   285 s      343 s      257 s
+===========  =========  =========  =========

@@ -7,9 +7,11 @@ lassign [dict get $plan spine] spine_bottom spine_top
 set middle [expr {($spine_bottom + $spine_top) / 2}]
 set west_end [expr {$control - 1}]
 
-# west edge, at spine level: box input below the clock, predicate above it
+# west edge: box input below the clock, predicate above it
+# The 450 box pins reach 45 um below the spine, because on the spine's lower
+# half alone they crowded the west intake stack's pins (TC3).
 set_io_pin_constraint -pin_names {box_valid box_data[*] box_ready} \
-  -region left:[expr {$spine_bottom + 1}]-[expr {$middle - 3}]
+  -region left:[expr {$spine_bottom - 45}]-[expr {$middle - 3}]
 set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$middle - 3}]-[expr {$middle + 3}]
 set_io_pin_constraint -pin_names {pred_valid pred_tag[*] pred_visible pred_ready} \
   -region left:[expr {$middle + 3}]-[expr {$spine_top - 1}]

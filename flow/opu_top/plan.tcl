@@ -83,12 +83,16 @@ proc opu_plan {} {
   # intake macros
   # Two stacks of four at spine level, slices 0 to 3 in the west stack. The
   # channel west of each stack takes the macros' pins and hold buffers, and the
-  # west one also the box input register. Half a micron between the macros of
-  # a stack leaves room for snapping their pins onto the M4 tracks.
+  # west one also the box input pins and register. With 7 um there, the box
+  # inputs and the west stack's pins left global routing over capacity and
+  # detailed routing with shorts along the die's edge (TC3), so that channel
+  # is 12 um. Half a micron between the macros of a stack leaves room for
+  # snapping their pins onto the M4 tracks.
+  set edge_channel 12.0
   set intake_channel 7.0
   set intake_pitch [expr {$intake_height + 0.5}]
   for {set slice 0} {$slice < 8} {incr slice} {
-    set x [expr {$intake_channel + ($slice / 4) * ($intake_width + $intake_channel)}]
+    set x [expr {$edge_channel + ($slice / 4) * ($intake_width + $intake_channel)}]
     set y [expr {$middle + ($slice % 4 - 2) * $intake_pitch}]
     dict set plan intake $slice [list $x $y R0]
   }

@@ -13,14 +13,14 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 The design is **not signed off** as a whole. The tile is: its full sign-off
 on the ECO'd routed tile ends in SIGNOFF PASS (S4, and S5 on the same tile
 built again from an empty build folder), with its figures recorded in
-`runs/signoff.csv`. The top has no routed database yet. Its tree (TC4, on
-the ECO'd tile's views) reads setup -145.1 ps and hold -22.1 ps in the
-flow's estimate, and global routing leaves 117 gcell-tracks of overflow
-beside the box input pins. Detailed routing of the same floorplan (TC3) had
-17 to 36 violations left from its 20th iteration on, all at the west intake
-stack's pins along the die's edge, where each late iteration took 12 to 25
-minutes, so it did not end within the session. The run records in `runs/`
-give the causes.
+`runs/signoff.csv`. The top has no routed database yet. Detailed routing of
+the earlier floorplan (TC3) kept 17 to 36 violations at the west intake
+stack's pins along the die's edge from its 20th iteration on, and was
+stopped after four hours. With that channel widened from 7 to 12 um (TC5,
+pictured), global routing ends with no overflow, and the flow reads setup
+-109.1 ps and hold -42.9 ps at global route (TC4 on the old floorplan:
+-237.7 and -41.2 ps, 117 gcell-tracks over capacity). TC5 has not been
+routed in detail. The run records in `runs/` give the causes.
 
 ## RTL freeze
 
@@ -53,7 +53,8 @@ and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
 | top cells of its own (synthesized) | about 17,000 | 29,849 (previous top RTL) | `make top-synth` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
 | tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
-| top setup / hold WNS | not negative | after the tree -145.1 / -22.1 ps, at global route -237.7 / -41.2 ps (flow's estimates); TC2 at global route -258.7 / -92.5 ps | run TC4 (TC2) |
+| top setup / hold WNS | not negative | after the tree -96.7 / -19.2 ps, at global route -109.1 / -42.9 ps (flow's estimates); TC4 at global route -237.7 / -41.2 ps | run TC5 (TC4) |
+| top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | run TC5 (TC4) |
 | tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
 | top DRC, LVS, equivalence | clean | not run (not routed) | |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
@@ -127,20 +128,24 @@ Each flow stage runs again only when the content of its inputs changes.
   inputs and the intake write data that their setup cannot spare.
 - The SRAMs are clocked 40 ps before the registers' mean to spare their
   inputs' hold buffers; the intake register files' write data comes from the
-  box record's registers through logic and misses setup by up to 249 ps at
-  global route (TC3; 238 ps in TC4).
-- The top's global route leaves 88 to 119 gcell-tracks over capacity beside
-  the box input pins (TC2 to TC4), and detailed routing of TC3 then kept 17 to
-  36 shorts and spacing violations at the west intake stack's pins for more
-  than 30 iterations. The west channel is 7 um wide and also takes the box
-  input pins. Global routing is the project's own session, because ORFS's
-  stage stops on that congestion.
+  box record's registers through logic and missed setup by up to 249 ps at
+  global route in TC3 (238 ps in TC4). In TC5 the worst paths lie elsewhere.
+- The top's global route left 88 to 119 gcell-tracks over capacity beside
+  the box input pins in TC2 to TC4, and detailed routing of TC3 then kept 17
+  to 36 shorts and spacing violations at the west intake stack's pins for more
+  than 30 iterations. That channel was 7 um wide and also took the box input
+  pins. TC5 widens it to 12 um and has no overflow, but its detailed route
+  has not run. Global routing is the project's own session, because ORFS's
+  stage stops on congestion.
 - TC3 was built on the tile's tree-stage views, whose insertion (376.3 ps)
   is 31.4 ps over the routed tile's (344.9 ps), so its tiles run ahead of
   its registers by that much against the views that sign-off reads. TC4 is
   built on the ECO'd tile's views.
-- Setup at the top misses on clock-gate enables fed from inputs with large
-  budgets and on the box record paths above.
+- Setup at the top (TC5, global route) misses inside dispatch, where each
+  edge's start value is formed by multiplication (`hold_rows` into
+  `stage_corner`, -109.1 ps), on clock-gate enables fed from inputs with
+  large budgets (`upd_valid` into the MBIST control gate, -104.4 ps), and on
+  `box_valid` into the box input's `used_q` (-99.0 ps).
 - The tile's routed utilization is 55.6%, not 58%: the outline was sized for
   more repair growth than the run needed.
 - The top still broadcasts the four fraction bits of each edge's start value,
