@@ -106,7 +106,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks, called by `.ci/run` (58 minutes, 7 of 7 passing, in a fresh clone of this revision's tree-stage commit with an empty `build/` and HOME, on a machine busy with flow runs): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels |
+| `make test` | the CI checks, called by `.ci/run` (58 minutes, 7 of 7 passing, in a fresh clone of the tree-stage commit of TC2 with an empty `build/` and HOME, on a machine busy with flow runs; on this revision's floorplan the top's placement and floorplan checks passed again as CI runs them, the rest of CI was not run again): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels |
 | `make bench` | design and bench checks of both levels |
 | `make mutants` | the same with mutants |
 | `make model` | the ordering models (outside CI, about eight minutes) |
