@@ -81,6 +81,7 @@ TC4     frozen     tile S5      global rt.  -237.7     -50,305    -41.2      not
 TC5     frozen     tile S5      placed      +0.4       0          -44.2      not kept     not kept    top_route_01
 TC5     frozen     tile S5      tree        -96.7      -6,400     -19.2      not kept     not kept    top_route_01
 TC5     frozen     tile S5      global rt.  -109.1     -8,563     -42.9      not kept     not kept    top_route_01
+TC5     frozen     tile S5      routed      -89.5      -4,526     -38.7      6,561        not kept    top_route_02
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so
@@ -96,4 +97,7 @@ in TC4 and none in TC5, whose west intake channel is 12 um wide instead of
 7 um. TC3's detailed route was stopped in its 54th iteration with 17
 violations; TC4's was stopped after TC3 had shown the same floorplan's tail.
 TC3 was built on the tile's tree-stage views, TC4 and TC5 on the views of
-the ECO'd tile that S5 signed off.
+the ECO'd tile that S5 signed off. TC5's detailed route, fill and final
+stage ran on 12 threads, and its routed row gives sign-off's figures (TS1),
+hold at the fast corner. It ended with 13 violations, pins beside supply
+straps at the die's edge.

@@ -23,3 +23,27 @@ opu_tile,setup_slack_ns,0.004622
 opu_tile,synth_cells,26223
 opu_tile,timed_endpoints,23373
 opu_tile,wire_length_um,154212
+opu_top,bench_bank_ops_per_kcycle,8002
+opu_top,bench_box_latency_cycles,16
+opu_top,bench_boxes_per_kcycle,1000
+opu_top,bench_cycles,5979
+opu_top,bench_idle_end_ns,2788
+opu_top,bench_idle_start_ns,118
+opu_top,bench_mbist_cycles,2604
+opu_top,bench_partial_end_ns,3044
+opu_top,bench_partial_start_ns,374
+opu_top,bench_random_bank_ops_per_kcycle,6753
+opu_top,bench_workload_end_ns,4009
+opu_top,bench_workload_start_ns,1569
+opu_top,cell_area_um2,6561.06
+opu_top,core_area_um2,127367
+opu_top,die_area_um2,127500
+opu_top,excepted_endpoints,0
+opu_top,exceptions,4
+opu_top,hold_slack_ns,-0.038665
+opu_top,period_ns,0.88889
+opu_top,power_mw,115.169
+opu_top,setup_slack_ns,-0.089485
+opu_top,synth_cells,29892
+opu_top,timed_endpoints,45536
+opu_top,wire_length_um,958508

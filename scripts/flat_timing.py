@@ -13,7 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP_RESULTS = "build/opu_top/results/asap7/opu_top/base"
-TILE_RESULTS = "build/opu_tile/results/asap7/opu_tile/base"
+TILE_RESULTS = "build/opu_tile/results/asap7/opu_tile/eco"
 MODES = ("func", "shift")
 CORNERS = {"slow": "WC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES"}
 CORNER_NAMES = {"slow": ("slow", "SS", "ss", "WC"), "fast": ("fast", "FF", "ff", "BC")}

@@ -37,10 +37,25 @@ lef = "build/opu_tile/abstract/opu_tile.lef"
 gds = "build/opu_tile/results/asap7/opu_tile/eco/6_final.gds"
 lib = { slow = "build/opu_tile/abstract/opu_tile_slow.lib", typical = "build/opu_tile/abstract/opu_tile_typical.lib", fast = "build/opu_tile/abstract/opu_tile_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "scan chain 0 passes from the last clk flop of its share to the aclk flops through this lockup latch, which holds the bit for half a cycle across the two clock trees"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "s_axi_rdata[4]", "s_axi_rdata[5]", "s_axi_rdata[6]", "s_axi_rdata[7]", "s_axi_rdata[13]", "s_axi_rdata[15]"]
+reason = "every access answers OKAY, and no register has a bit that can read 1 at read data bits 7:4, 13 and 15 (Quiraing-OPU interface, section Control)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1:0 and the protection type are ignored, and the writable fields (SPAN 3:0 and 11:8, MBIST_CTRL bit 0) take only write data bits 3:0 and 11:8 and strobes 1:0 (Quiraing-OPU interface, section Control)"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after placement; in functional mode scan_en and test_mode are 0"
+reason = "scan chains are stitched after placement, through the tiles' scan inputs too; in functional mode scan_en and test_mode are 0, and a tile reads its scan inputs only while its scan enable is 1"
 stage = "layout"
 
 # feed points at the bumps, written by scripts/bump_sources.py

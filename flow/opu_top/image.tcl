@@ -1,4 +1,5 @@
-# Layout picture of a placed opu_top: macros, cells and pins, no supply straps
+# Layout picture of opu_top: macros, cells and pins, no supply straps; with
+# OPU_IMAGE_ROUTING set, the signal wires of a routed database too
 read_db $::env(OPU_IMAGE_DB)
 
 proc opu_picture {path} {
@@ -10,7 +11,9 @@ proc opu_picture {path} {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {![info exists ::env(OPU_IMAGE_ROUTING)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

@@ -13,14 +13,14 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 The design is **not signed off** as a whole. The tile is: its full sign-off
 on the ECO'd routed tile ends in SIGNOFF PASS (S4, and S5 on the same tile
 built again from an empty build folder), with its figures recorded in
-`runs/signoff.csv`. The top has no routed database yet. Detailed routing of
-the earlier floorplan (TC3) kept 17 to 36 violations at the west intake
-stack's pins along the die's edge from its 20th iteration on, and was
-stopped after four hours. With that channel widened from 7 to 12 um (TC5,
-pictured), global routing ends with no overflow, and the flow reads setup
--109.1 ps and hold -42.9 ps at global route (TC4 on the old floorplan:
--237.7 and -41.2 ps, 117 gcell-tracks over capacity). TC5 has not been
-routed in detail. The run records in `runs/` give the causes.
+`runs/signoff.csv`. The top is routed (TC5) and had its first full sign-off
+run, TS1, which ends in SIGNOFF FAIL with every miss listed in
+`signoff/pending`: setup -89.5 ps and hold -38.7 ps, 64 pins over the slew
+limit, unbuffered scan-out ports, eight port registers outside their skew
+window (the worst by 6 ps), VDD drop 1.90% against 1.6% with the VSS drop
+not measured, and 16 DRC markers, 13 routing spacing violations and one LVS
+short, all at pins that the pin placer put beside or on supply straps at the
+die's edge. The run records in `runs/` give the causes.
 
 ## RTL freeze
 
@@ -38,7 +38,9 @@ measured at the freeze are:
 Figures come from the runs named in the last column. "Not run" means that no
 run has measured it yet. Sign-off runs are `signoff run` 1.6d; S1 is the
 tile's full run on run R6, S2 the layout and timing checks on its ECO E1, S3
-and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
+and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it), S5 the
+same on the tile built again, and TS1 the top's full run on the routed TC5
+(with `--record`).
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -46,31 +48,34 @@ and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it).
 | eight-block boxes per 1,000 cycles | at least 950 | 1,000 | same, run `boxrate` |
 | box-to-predicate latency | at most 18 cycles | 16 | same, run `latency` |
 | random large boxes, bank operations per 1,000 cycles | recorded, no goal | 6,753 | same, run `workload` |
-| bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at the tile | `signoff --only bench`; S4 `gatesim` |
+| bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | `signoff --only mutants` |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
 | tile cells (synthesized) | about 26,000 | 26,223 | S1 `synth_cells` |
-| top cells of its own (synthesized) | about 17,000 | 29,849 (previous top RTL) | `make top-synth` |
+| top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
 | tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
-| top setup / hold WNS | not negative | after the tree -96.7 / -19.2 ps, at global route -109.1 / -42.9 ps (flow's estimates); TC4 at global route -237.7 / -41.2 ps | run TC5 (TC4) |
+| top setup / hold WNS, extracted, every mode and corner | not negative | -89.5 / -38.7 ps (250 and 292 endpoints) | TS1 |
+| top slew, port buffers, port registers near the mean | met | 64 slew pins, 15 scan-out ports, 8 of 849 port registers | TS1 |
 | top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | run TC5 (TC4) |
 | tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
-| top DRC, LVS, equivalence | clean | not run (not routed) | |
+| top DRC, LVS, equivalence | clean | DRC 16 markers, LVS 1 short (pins on straps at the die's edge); equivalence clean once the tiles' scan inputs are held in functional mode | TS1; `--only equiv` |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
 | tile outline, aspect | aspect at most 1.2 | 93.96 x 93.96 um | `flow/opu_tile/config.mk` |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
-| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.93% (synthesized) | `make clock-gates` |
-| SLVT share | at most 35% per level | tile 13.8%, top 4.5% (placed) | `make slvt-share` |
+| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.93% (7,240 of 7,245) | `make clock-gates` on the final netlists (TC5) |
+| SLVT share | at most 35% per level | tile 13.8%, top 6.0% (routed) | `make slvt-share` (TC5) |
 | SRAM enables without an access, idle and workload | none | idle none; workload 3,382 unused reads per intake slice | `make macro-enables` |
-| idle / partial-load power against full load | at most 15% / 30% | 10.5% / 19.3% of 86.9 mW (estimate: top after its tree, parasitics from placement) | `power_ratio.py`, run record "Own checks" |
-| static IR drop at 1.25 x full load | at most 3% per rail | VDD 2.46%, VSS 2.37% (estimate, same top database); the top alone is over its 2.0% share | `ir_map.py`, same record |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top not run | S4 |
+| idle / partial-load power against full load | at most 15% / 30% | 8.1% / 17.0% of 85.5 mW (routed top and tile, extracted) | `make power-ratio` (TC5) |
+| static IR drop at 1.25 x full load | at most 3% per rail | VDD 2.14%, VSS 2.15% (routed top); the top alone is over its 2.0% share (2.08%, 2.15%) | `make ir-maps` (TC5) |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.90%, VSS not measured (feed point off its strap) | S4, TS1 |
+| top power, sign-off workload | recorded | 115.2 mW | TS1 |
 | tile power, sign-off workload | recorded | 6.98 mW | S4 |
-| scan shift through every chain | all chains | tile 4 of 4 (routed); top 16 of 16 (placed top) | `make scan-shift-tile`, `scan_shift.py` |
+| scan shift through every chain | all chains | tile 4 of 4, top 16 of 16 (53,853 scan flops), final netlists | `make scan-shift-tile scan-shift-top` (TC5) |
+| clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
-| flat timing across both levels | not negative | setup -134.4 ps, hold -259.9 ps (top's tree-stage netlist, parasitics from placement) | `flat_timing.py`, same record |
-| MBIST on the final netlist | passes | not run (the top has no final netlist); the tile's gate-level bench passes | S1 `gatesim` |
+| flat timing across both levels | not negative | func setup -129.6 ps (slow), hold -35.5 ps (fast); shift hold -581.6 ps at clock-gate enables from inputs, not seen by sign-off; inside the tiles positive | `make flat-timing` (TC5, S5 ECO tile) |
+| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at the top) | TS1 `gatesim` |
 
 The ordering models (`make model`) pass: three design runs, all covers
 reached, and twelve planted faults caught (see the ordering model document).
@@ -131,21 +136,24 @@ Each flow stage runs again only when the content of its inputs changes.
   box record's registers through logic and missed setup by up to 249 ps at
   global route in TC3 (238 ps in TC4). In TC5 the worst paths lie elsewhere.
 - The top's global route left 88 to 119 gcell-tracks over capacity beside
-  the box input pins in TC2 to TC4, and detailed routing of TC3 then kept 17
-  to 36 shorts and spacing violations at the west intake stack's pins for more
-  than 30 iterations. That channel was 7 um wide and also took the box input
-  pins. TC5 widens it to 12 um and has no overflow, but its detailed route
-  has not run. Global routing is the project's own session, because ORFS's
-  stage stops on congestion.
+  the box input pins in TC2 to TC4, when the west intake channel was 7 um
+  wide; TC5's 12 um channel has none. TC5's detailed route still took 3 h
+  54 min on 12 threads: its middle iterations were spent in the corner of
+  bank 4's pin channel at the north tiles' edge, packed to 70%, and its last
+  13 violations are box input pins that the pin placer put 0.001 to 0.063 um
+  from M6 straps at the die's edge. Global routing is the project's own
+  session, because ORFS's stage stops on congestion.
 - TC3 was built on the tile's tree-stage views, whose insertion (376.3 ps)
   is 31.4 ps over the routed tile's (344.9 ps), so its tiles run ahead of
   its registers by that much against the views that sign-off reads. TC4 is
   built on the ECO'd tile's views.
-- Setup at the top (TC5, global route) misses inside dispatch, where each
-  edge's start value is formed by multiplication (`hold_rows` into
-  `stage_corner`, -109.1 ps), on clock-gate enables fed from inputs with
-  large budgets (`upd_valid` into the MBIST control gate, -104.4 ps), and on
-  `box_valid` into the box input's `used_q` (-99.0 ps).
+- Setup at the top (TS1) misses inside dispatch, where each edge's start
+  value is formed by multiplication (`hold_rows` into `stage_corner`,
+  -89.5 ps), on clock-gate enables fed from inputs with large budgets
+  (`upd_valid` into the MBIST control gate) and on `box_valid` into the box
+  input's `used_q`. Hold misses on the `upd_done_draw` inputs at the fast
+  corner (-38.7 ps), and the broadcast box bus reaches the far tiles' pins
+  with up to 501.5 ps of slew. The top has had no ECO on its routed database.
 - The tile's routed utilization is 55.6%, not 58%: the outline was sized for
   more repair growth than the run needed.
 - The top still broadcasts the four fraction bits of each edge's start value,
