@@ -49,7 +49,7 @@ as the tile's: setup at the slow corner with 5% derates (10% on the SRAMs) and
 clocks before the tree. Cell area leaves out taps and end caps. Utilization
 counts the standard cells with taps over the core less the macros. Global
 routing of the placement of TP6 ended with no overflow (top_place_02). From
-TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 to TC5 6); TC0 is the trial of the
+TC0 on, the runs use the frozen RTL (TC0 4 threads, TC1 to TC5 6, TC6 3); TC0 is the trial of the
 tree hook on the tile's tree-stage views, and TC1's tree figures are after
 setup repair only, in the flow's reading of the SDC.
 
@@ -82,6 +82,9 @@ TC5     frozen     tile S5      placed      +0.4       0          -44.2      not
 TC5     frozen     tile S5      tree        -96.7      -6,400     -19.2      not kept     not kept    top_route_01
 TC5     frozen     tile S5      global rt.  -109.1     -8,563     -42.9      not kept     not kept    top_route_01
 TC5     frozen     tile S5      routed      -89.5      -4,526     -38.7      6,561        not kept    top_route_02
+TC6     frozen     tile S5      placed      +0.0       0          -41.7      not kept     not kept    top_place_03
+TC6     frozen     tile S5      tree        -121.3     -3,150     -30.3      not kept     not kept    top_place_03
+TC6     frozen     tile S5      global rt.  -125.5     -5,446     -38.8      not kept     not kept    top_place_03
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so
@@ -100,4 +103,6 @@ TC3 was built on the tile's tree-stage views, TC4 and TC5 on the views of
 the ECO'd tile that S5 signed off. TC5's detailed route, fill and final
 stage ran on 12 threads, and its routed row gives sign-off's figures (TS1),
 hold at the fast corner. It ended with 13 violations, pins beside supply
-straps at the die's edge.
+straps at the die's edge, which TC6 keeps pins away from. TC6 ran on 3
+threads, is TC5 with that fix and a larger half-density area at each bank's
+pin channel, and has not been routed in detail.

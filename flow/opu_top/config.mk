@@ -57,6 +57,7 @@ export MACRO_PLACEMENT_TCL = $(OPU_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(OPU_FLOW_DIR)/pdn.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(OPU_FLOW_DIR)/io_place_pre.tcl
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -36,10 +36,13 @@ for {set column 1} {$column < 4} {incr column} {
 
 # The SRAM inputs need about 50 ps of hold buffering each, which the clock tree
 # stage adds beside their pins. Other cells may fill each bank's pin channel
-# only to half its area, so that room stays for those buffers.
+# only to half its area, so that room stays for those buffers. The channel's
+# limit reaches from tile to tile: with it ending at the bank's corners, the
+# corner of bank 4's channel at the north tiles' edge was filled to 70% and
+# kept TC5's detailed route at a few hundred violations there for hours.
+lassign [dict get $plan spine] spine_bottom spine_top
 dict for {index location} [dict get $plan bank] {
   lassign $location x y
   set x0 [expr {$x - [dict get $plan bank_channel]}]
-  set y1 [expr {$y + [lindex [opu_master_size fakeram7_256x256] 1]}]
-  create_blockage -region [list $x0 $y $x $y1] -max_density 50
+  create_blockage -region [list $x0 $spine_bottom $x $spine_top] -max_density 50
 }

@@ -20,7 +20,10 @@ limit, unbuffered scan-out ports, eight port registers outside their skew
 window (the worst by 6 ps), VDD drop 1.90% against 1.6% with the VSS drop
 not measured, and 16 DRC markers, 13 routing spacing violations and one LVS
 short, all at pins that the pin placer put beside or on supply straps at the
-die's edge. The run records in `runs/` give the causes.
+die's edge. TC6 keeps every pin at least 0.18 um from the straps and the
+ends of the banks' pin channels at half density, and has no overflow at
+global route; it is not yet routed. The run records in `runs/` give the
+causes.
 
 ## RTL freeze
 
@@ -141,7 +144,9 @@ Each flow stage runs again only when the content of its inputs changes.
   54 min on 12 threads: its middle iterations were spent in the corner of
   bank 4's pin channel at the north tiles' edge, packed to 70%, and its last
   13 violations are box input pins that the pin placer put 0.001 to 0.063 um
-  from M6 straps at the die's edge. Global routing is the project's own
+  from M6 straps at the die's edge. TC6 mends both in the floorplan, but its
+  setup at global route is 16 ps worse (-125.5 ps, inputs into clock-gate
+  enables) and it has not been routed. Global routing is the project's own
   session, because ORFS's stage stops on congestion.
 - TC3 was built on the tile's tree-stage views, whose insertion (376.3 ps)
   is 31.4 ps over the routed tile's (344.9 ps), so its tiles run ahead of
