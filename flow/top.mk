@@ -150,3 +150,41 @@ top-views: top-final
 	@ls -l $(OPU_TOP_WORK)/views
 
 .PHONY: top-views
+
+# ECO on the routed top, written as a variant of its own: the ECO session
+# (flow/opu_top/eco.tcl) writes the variant's 6_1_fill.odb from the base
+# variant's 6_final.odb and SPEF, and ORFS then writes its final views. Keyed on
+# the final stage and the ECO script. The detailed router can stop with DRT-1231
+# on a pin of a net that the ECO did not touch; the pin then goes on a list kept
+# between runs, and the session runs again with that net's wires removed too.
+OPU_TOP_ECO_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/eco
+OPU_TOP_ECO_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/eco/vars.sh
+OPU_TOP_ECO_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_4_eco.log
+OPU_TOP_ECO_REROUTE := $(OPU_TOP_WORK)/reports/asap7/opu_top/eco/drt_1231_pins.txt
+top-eco: top-final
+	@mkdir -p $(OPU_TOP_ECO_RESULTS) $(dir $(OPU_TOP_ECO_LOG)) $(OPU_TOP_WORK)/reports/asap7/opu_top/eco
+	@$(OPU_TOP_ORFS) FLOW_VARIANT=eco vars > /dev/null
+	@key=$$($(PYTHON_EXE) flow/common/stage_key.py --vars $(OPU_TOP_ECO_VARS) --root $(CURDIR) \
+	  --stage final --previous $(OPU_TOP_KEYS)/final.key flow/opu_top/eco.tcl) || exit 1; \
+	if [ -f $(OPU_TOP_ECO_RESULTS)/6_final.gds ] && [ "$$key" = "$$(cat $(OPU_TOP_KEYS)/eco.key 2> /dev/null)" ]; then \
+	  echo "opu_top eco: inputs unchanged, keeping 6_final.gds"; \
+	else \
+	  rm -f $(OPU_TOP_KEYS)/eco.key; \
+	  start=$$(date +%s); \
+	  for attempt in 1 2 3; do \
+	    ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$(OPU_TOP_RESULTS) OPU_ECO_BASE_DRC=$(OPU_TOP_REPORTS)/5_route_drc.rpt OPU_ECO_REROUTE=$(OPU_TOP_ECO_REROUTE) && \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_ECO_LOG) flow/opu_top/eco.tcl > /dev/null ) && break; \
+	    cp $(OPU_TOP_ECO_LOG) $(OPU_TOP_ECO_LOG).$$attempt; \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(OPU_TOP_ECO_LOG)); \
+	    if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -20 $(OPU_TOP_ECO_LOG); exit 1; fi; \
+	    echo "$$pins" >> $(OPU_TOP_ECO_REROUTE); \
+	    echo "opu_top eco: DRT-1231 on $$pins, running the session again"; \
+	  done; \
+	  $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
+	  echo "$$key" > $(OPU_TOP_KEYS)/eco.key; \
+	  echo "opu_top eco: $$(( $$(date +%s) - start )) s"; \
+	fi
+	@ls -l $(OPU_TOP_ECO_RESULTS)/6_final.odb $(OPU_TOP_ECO_RESULTS)/6_final.gds \
+	  $(OPU_TOP_ECO_RESULTS)/6_final.v $(OPU_TOP_ECO_RESULTS)/6_final.spef
+
+.PHONY: top-eco

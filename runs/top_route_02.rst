@@ -184,3 +184,35 @@ has not been found, and the row stays open.
 
 The IR map of the top's own grid (VDD) shows the drop at the control
 column's west edge, where TS1's own reading (1.90%) also peaks.
+
+ECO trial on the routed top (TE1)
+---------------------------------
+
+A first ECO stage for the top (``flow/opu_top/eco.tcl``, ``make top-eco``)
+follows the tile's: it reads TS1's database with the extracted parasitics at
+both corners, holds the clock trees, repairs slew, sizes and swaps threshold
+voltage for setup, adds hold buffers with the kit's delay cells and buffers
+the scan-out ports, then legalizes the new cells and routes the changed nets
+again. Setup repair may not buffer or clone: in trials on TC5's global-route
+database, incremental global routing stopped on the new nets (GRT-0228,
+GRT-0703). It ran on 4 threads beside TS1:
+
+.. code-block:: text
+
+   [INFO FLW-0960] routed: setup -89.5 ps (TNS -4364.0 ps), hold -39.2 ps
+   [INFO RSZ-0038] Inserted 132 buffers in 115 nets.
+   [INFO RSZ-0051] Resized 359 instances: 61 up, 0 up match, 0 down, 298 VT
+   [INFO FLW-0960] after setup repair: setup -82.2 ps (TNS -783.0 ps), hold -57.9 ps
+   [INFO RSZ-0032] Inserted 203 hold buffers.
+   [INFO FLW-0960] after hold repair: setup -82.2 ps (TNS -949.0 ps), hold -21.4 ps
+   [INFO FLW-0962] 1643 nets to route again.
+   [INFO DRT-0199]   Number of violations = 7970.
+
+These are the ECO session's own figures, at the extracted parasitics for
+untouched nets. Its detailed route took 32 minutes for the first iteration
+and left 7,970 violations, as many as a fresh route of a large region, so it
+was stopped there; at that pace it would not have ended within the session.
+TE1 has no result, and the top's misses stand as TS1 found them. Why the
+ECO's route starts so far from the routed state has not been found yet,
+and the stage's guard (no more violations than the base route) has not yet
+been seen to fail on a bad case.

@@ -120,6 +120,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make model` | the ordering models (outside CI, about eight minutes) |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-eco`, `tile-abstract` | tile stages; `OPU_TILE_ABSTRACT_FROM=eco` takes the views from the ECO'd routed tile |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views` | top stages, on the tile's views |
+| `make top-eco` | repair on the routed top (slew, setup by sizing, hold, scan-out buffers) and a route of the changed nets, as a variant of its own; its one run so far (TE1) was stopped in detailed routing |
 | `make signoff` | every level to GDS, `signoff run` on each and the own checks (hours, outside CI) |
 | `make handoff` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make scan-shift-tile`, `scan-shift-top`, `xreset`, `flat-timing`, `clock-gates`, `slvt-share`, `tile-utilization`, `channels`, `clock-skew`, `macro-enables`, `power-ratio`, `ir-maps` | the own checks; each has a `-bad` twin that must fail, except `channels` |
