@@ -114,7 +114,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks, called by `.ci/run` (58 minutes, 7 of 7 passing, in a fresh clone of the tree-stage commit of TC2 with an empty `build/` and HOME, on a machine busy with flow runs; on this revision's floorplan the top's placement and floorplan checks passed again as CI runs them, the rest of CI was not run again): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels |
+| `make test` | the CI checks, called by `.ci/run` (24 minutes, 7 of 7 passing, in a fresh clone of the TC6 floorplan commit with an empty `build/` and HOME, beside one flow run on 5 threads; the later commits add the top's ECO stage, which CI does not run): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels |
 | `make bench` | design and bench checks of both levels |
 | `make mutants` | the same with mutants |
 | `make model` | the ordering models (outside CI, about eight minutes) |
@@ -159,7 +159,8 @@ Each flow stage runs again only when the content of its inputs changes.
   (`upd_valid` into the MBIST control gate) and on `box_valid` into the box
   input's `used_q`. Hold misses on the `upd_done_draw` inputs at the fast
   corner (-38.7 ps), and the broadcast box bus reaches the far tiles' pins
-  with up to 501.5 ps of slew. The top has had no ECO on its routed database.
+  with up to 501.5 ps of slew. The top's first ECO run (TE1) was stopped in
+  its detailed route, so these misses stand.
 - The tile's routed utilization is 55.6%, not 58%: the outline was sized for
   more repair growth than the run needed.
 - The top still broadcasts the four fraction bits of each edge's start value,
