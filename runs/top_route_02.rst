@@ -121,8 +121,11 @@ What each miss is, and its cause:
   after the port registers' mean (limit 44.4 ps).
 - ir, VDD: 1.90% at the control column's west edge, against the top's own
   1.6%. VSS could not run: pdngen placed the east edge's VSS strap on M9 at
-  x 422.58 to 424.18 um instead of at the edge, so the feed point at x 424.2
-  misses it by 0.02 um.
+  x 422.58 to 424.18 um, since it keeps the strap wholly inside the core,
+  and the feed points at x 424.2 um missed it by 0.02 um. With those points
+  moved to x 423.4 um (``scripts/bump_sources.py``), ``--only ir`` on TS1's
+  database reads VSS at 1.87%, also at the control column's west edge
+  (9.1, 152.0 um).
 - routing and lvs: the 13 pin-to-strap spacing violations above, and two
   unread AXI inputs whose M5 pins at the north edge touch a VSS strap.
 - drc: 12 markers of M6.S.1 at the west edge's pins and 4 of M5.AUX.3 at

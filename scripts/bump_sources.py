@@ -10,14 +10,18 @@ parser.add_argument("--layer", default="M9")
 args = parser.parse_args()
 
 # A bump's pad spans about 16 um of the M9 strap under it, so each bump feeds
-# the strap at its centre and 6 um to either side. Bumps on the die's edge
-# feed the edge strap, whose centre line lies 0.8 um inside.
-EDGE = 0.8
+# the strap at its centre and 6 um to either side. Bumps on the die's west and
+# south edges feed the edge strap, whose centre line lies 0.8 um inside. On
+# the east and north edges pdngen keeps the 1.6 um strap wholly inside the
+# core, which ends on the site grid short of the die's edge, so that strap
+# lies 1.6 to 3.2 um inside and its points sit 1.6 um inside the die.
+LOW_EDGE = 0.8
+HIGH_EDGE = 1.6
 ALONG = (-6.0, 0.0, 6.0)
 
 
 def clip(value, high):
-    return min(max(value, EDGE), high - EDGE)
+    return min(max(value, LOW_EDGE), high - HIGH_EDGE)
 
 
 def points(offset):

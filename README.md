@@ -17,8 +17,8 @@ built again from an empty build folder), with its figures recorded in
 run, TS1, which ends in SIGNOFF FAIL with every miss listed in
 `signoff/pending`: setup -89.5 ps and hold -38.7 ps, 64 pins over the slew
 limit, unbuffered scan-out ports, eight port registers outside their skew
-window (the worst by 6 ps), VDD drop 1.90% against 1.6% with the VSS drop
-not measured, and 16 DRC markers, 13 routing spacing violations and one LVS
+window (the worst by 6 ps), VDD drop 1.90% against 1.6% (VSS, measured
+after the run, 1.87%), and 16 DRC markers, 13 routing spacing violations and one LVS
 short, all at pins that the pin placer put beside or on supply straps at the
 die's edge. TC6 keeps every pin at least 0.18 um from the straps and the
 ends of the banks' pin channels at half density, and has no overflow at
@@ -71,7 +71,7 @@ same on the tile built again, and TS1 the top's full run on the routed TC5
 | SRAM enables without an access, idle and workload | none | idle none; workload 3,382 unused reads per intake slice | `make macro-enables` |
 | idle / partial-load power against full load | at most 15% / 30% | 8.1% / 17.0% of 85.5 mW (routed top and tile, extracted) | `make power-ratio` (TC5) |
 | static IR drop at 1.25 x full load | at most 3% per rail | VDD 2.14%, VSS 2.15% (routed top); the top alone is over its 2.0% share (2.08%, 2.15%) | `make ir-maps` (TC5) |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.90%, VSS not measured (feed point off its strap) | S4, TS1 |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.90%, VSS 1.87% | S4, TS1 (VSS by `--only ir` on TS1's database) |
 | top power, sign-off workload | recorded | 115.2 mW | TS1 |
 | tile power, sign-off workload | recorded | 6.98 mW | S4 |
 | scan shift through every chain | all chains | tile 4 of 4, top 16 of 16 (53,853 scan flops), final netlists | `make scan-shift-tile scan-shift-top` (TC5) |
