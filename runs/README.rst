@@ -85,6 +85,7 @@ TC5     frozen     tile S5      routed      -89.5      -4,526     -38.7      6,5
 TC6     frozen     tile S5      placed      +0.0       0          -41.7      not kept     not kept    top_place_03
 TC6     frozen     tile S5      tree        -121.3     -3,150     -30.3      not kept     not kept    top_place_03
 TC6     frozen     tile S5      global rt.  -125.5     -5,446     -38.8      not kept     not kept    top_place_03
+TC6     frozen     tile S5      routed      -104.2     -2,871     -47.4      not kept     not kept    top_route_03
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so
@@ -104,5 +105,7 @@ the ECO'd tile that S5 signed off. TC5's detailed route, fill and final
 stage ran on 12 threads, and its routed row gives sign-off's figures (TS1),
 hold at the fast corner. It ended with 13 violations, pins beside supply
 straps at the die's edge, which TC6 keeps pins away from. TC6 ran on 3
-threads, is TC5 with that fix and a larger half-density area at each bank's
-pin channel, and has not been routed in detail.
+threads through global route and 5 for its detailed route, is TC5 with that
+fix and a larger half-density area at each bank's pin channel, and routed
+with one violation; its routed row gives sign-off's figures (TS2), hold the
+worst of all corners.

@@ -13,16 +13,15 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 The design is **not signed off** as a whole. The tile is: its full sign-off
 on the ECO'd routed tile ends in SIGNOFF PASS (S4, and S5 on the same tile
 built again from an empty build folder), with its figures recorded in
-`runs/signoff.csv`. The top is routed (TC5) and had its first full sign-off
-run, TS1, which ends in SIGNOFF FAIL with every miss listed in
-`signoff/pending`: setup -89.5 ps and hold -38.7 ps, 64 pins over the slew
-limit, unbuffered scan-out ports, eight port registers outside their skew
-window (the worst by 6 ps), VDD drop 1.90% against 1.6% (VSS, measured
-after the run, 1.87%), and 16 DRC markers, 13 routing spacing violations and one LVS
-short, all at pins that the pin placer put beside or on supply straps at the
-die's edge. TC6 keeps every pin at least 0.18 um from the straps and the
-ends of the banks' pin channels at half density, and has no overflow at
-global route; it is not yet routed. The run records in `runs/` give the
+`runs/signoff.csv`. The top is routed, on the TC6 floorplan, and its full
+sign-off run TS2 ends in SIGNOFF FAIL: setup -104.2 ps and hold -47.4 ps,
+70 pins over the slew limit, unbuffered scan-out ports, two clock pins over
+the clock slew limit, IR drop (VDD 2.08%, VSS 1.93%) over the top's 1.6%,
+and one M5 short between VSS and a scan-out wire at the north edge. DRC is
+clean, and equivalence, MBIST on the final netlist and 18 more checks pass.
+Every miss has its row in `signoff/pending`. The earlier floorplan (TC5,
+TS1) left 13 spacing violations and an LVS short at pins beside supply
+straps, which TC6 keeps pins away from. The run records in `runs/` give the
 causes.
 
 ## RTL freeze
@@ -42,8 +41,8 @@ Figures come from the runs named in the last column. "Not run" means that no
 run has measured it yet. Sign-off runs are `signoff run` 1.6d; S1 is the
 tile's full run on run R6, S2 the layout and timing checks on its ECO E1, S3
 and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it), S5 the
-same on the tile built again, and TS1 the top's full run on the routed TC5
-(with `--record`).
+same on the tile built again, TS1 the top's full run on the routed TC5
+(with `--record`) and TS2 the same on the routed TC6.
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -58,11 +57,11 @@ same on the tile built again, and TS1 the top's full run on the routed TC5
 | top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
 | tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
-| top setup / hold WNS, extracted, every mode and corner | not negative | -89.5 / -38.7 ps (250 and 292 endpoints) | TS1 |
-| top slew, port buffers, port registers near the mean | met | 64 slew pins, 15 scan-out ports, 8 of 849 port registers | TS1 |
-| top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | run TC5 (TC4) |
+| top setup / hold WNS, extracted, every mode and corner | not negative | -104.2 / -47.4 ps (95 and 366 endpoints); TC5 -89.5 / -38.7 ps | TS2 (TS1) |
+| top slew, port buffers, port registers near the mean | met | 70 slew pins and 2 clock pins, 15 scan-out ports; port registers met (TC5: 8 over) | TS2 (TS1) |
+| top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | runs TC5, TC6 (TC4) |
 | tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
-| top DRC, LVS, equivalence | clean | DRC 16 markers, LVS 1 short (pins on straps at the die's edge); equivalence clean once the tiles' scan inputs are held in functional mode | TS1; `--only equiv` |
+| top DRC, LVS, equivalence | clean | DRC clean, LVS 1 short (a scan-out wire at the north edge), equivalence clean; TC5 had 16 DRC markers and an LVS short at pins on straps | TS2 (TS1) |
 | tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
 | tile outline, aspect | aspect at most 1.2 | 93.96 x 93.96 um | `flow/opu_tile/config.mk` |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
@@ -71,7 +70,7 @@ same on the tile built again, and TS1 the top's full run on the routed TC5
 | SRAM enables without an access, idle and workload | none | idle none; workload 3,382 unused reads per intake slice | `make macro-enables` |
 | idle / partial-load power against full load | at most 15% / 30% | 8.1% / 17.0% of 85.5 mW (routed top and tile, extracted) | `make power-ratio` (TC5) |
 | static IR drop at 1.25 x full load | at most 3% per rail | VDD 2.14%, VSS 2.15% (routed top); the top alone is over its 2.0% share (2.08%, 2.15%) | `make ir-maps` (TC5) |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.90%, VSS 1.87% | S4, TS1 (VSS by `--only ir` on TS1's database) |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 2.08%, VSS 1.93% (TC5 1.90%, 1.87%) | S4, TS2 (TS1) |
 | top power, sign-off workload | recorded | 115.2 mW | TS1 |
 | tile power, sign-off workload | recorded | 6.98 mW | S4 |
 | scan shift through every chain | all chains | tile 4 of 4, top 16 of 16 (53,853 scan flops), final netlists | `make scan-shift-tile scan-shift-top` (TC5) |
@@ -145,15 +144,16 @@ Each flow stage runs again only when the content of its inputs changes.
   54 min on 12 threads: its middle iterations were spent in the corner of
   bank 4's pin channel at the north tiles' edge, packed to 70%, and its last
   13 violations are box input pins that the pin placer put 0.001 to 0.063 um
-  from M6 straps at the die's edge. TC6 mends both in the floorplan, but its
-  setup at global route is 16 ps worse (-125.5 ps, inputs into clock-gate
-  enables) and it has not been routed. Global routing is the project's own
+  from M6 straps at the die's edge. TC6 mends both in the floorplan and
+  routed in 1 h 23 min on 5 threads with one short left, at a scan-out
+  port's wire; its setup is worse on the inputs into clock-gate enables
+  (-104.2 ps in TS2). Global routing is the project's own
   session, because ORFS's stage stops on congestion.
 - TC3 was built on the tile's tree-stage views, whose insertion (376.3 ps)
   is 31.4 ps over the routed tile's (344.9 ps), so its tiles run ahead of
   its registers by that much against the views that sign-off reads. TC4 is
   built on the ECO'd tile's views.
-- Setup at the top (TS1) misses inside dispatch, where each edge's start
+- Setup at the top (TS1 on TC5) misses inside dispatch, where each edge's start
   value is formed by multiplication (`hold_rows` into `stage_corner`,
   -89.5 ps), on clock-gate enables fed from inputs with large budgets
   (`upd_valid` into the MBIST control gate) and on `box_valid` into the box
