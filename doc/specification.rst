@@ -575,6 +575,13 @@ beside the macro and compared against the background a cycle later, so only
 two bits a bank cross the spine to the MBIST controller. The placed top (run TP6) met this path with 0.6 ps to
 spare when the full word was compared at the controller.
 
+In the other direction, each macro takes its MBIST input select and its
+write-data bit from a copy of the controller's ``active`` and data registers
+of its own, 16 copies of each, which follow the same next-state rule and so
+equal the originals in every cycle. From one register, the select reached
+about 2,700 mux inputs along the spine and missed setup by 43 to 49 ps at
+global route (run TN1).
+
 Floorplan
 ---------
 

@@ -23,11 +23,11 @@ module opu_intake
   input  logic                 read_room,
   output logic                 slot_free,
 
-  input  logic                 mbist_active,
+  input  logic [7:0]           mbist_active,
   input  logic                 mbist_write,
   input  logic                 mbist_read,
   input  logic [5:0]           mbist_addr,
-  input  logic                 mbist_data,
+  input  logic [7:0]           mbist_data,
   output logic [7:0][63:0]     ram_read_data
 );
 
@@ -176,11 +176,11 @@ module opu_intake
       .write_data  (write_record[64*slice +: 64]),
       .read        (read),
       .read_addr   (read_ptr[5:0]),
-      .mbist_active(mbist_active),
+      .mbist_active(mbist_active[slice]),
       .mbist_write (mbist_write),
       .mbist_read  (mbist_read),
       .mbist_addr  (mbist_addr),
-      .mbist_data  (mbist_data),
+      .mbist_data  (mbist_data[slice]),
       .read_data   (read_data[slice])
     );
   end

@@ -13,14 +13,14 @@ module opu_mbist (
   input  logic              reset_hold,
   input  logic              start,
   output logic              active,
+  output logic [15:0]       macro_active,
+  output logic [15:0]       macro_data,
   output logic              bank_enable,
   output logic              bank_write,
   output logic [7:0]        bank_addr,
-  output logic              bank_data,
   output logic              ram_read,
   output logic              ram_write,
   output logic [5:0]        ram_addr,
-  output logic              ram_data,
   output logic              bank_check,
   input  logic [7:0]        bank_all_ones,
   input  logic [7:0]        bank_any_one,
@@ -70,6 +70,9 @@ module opu_mbist (
     .gated_clk  (control_clk)
   );
 
+  // keep: without it synthesis merges active into one of the macro-side
+  // copies below, whose placement is then pulled toward the sequencer.
+  (* keep *)
   always_ff @(posedge control_clk) begin
     if (clear) begin
       active <= 1'b0;
@@ -138,12 +141,45 @@ module opu_mbist (
   assign bank_enable = access;
   assign bank_write = op_write;
   assign bank_addr = address;
-  assign bank_data = op_data;
   assign bank_check = check_bank;
   assign ram_read = access && !op_write && (address[7:6] == 2'd0);
   assign ram_write = access && op_write && (address[7:6] == 2'd0);
   assign ram_addr = address[5:0];
-  assign ram_data = op_data;
+
+  // macro-side copies
+  // The input select and the write-data bit reach every input of the 16
+  // macros along the spine, about 2,700 mux inputs each, and from a single
+  // register the select missed setup by 43 to 49 ps at global route (run TN1).
+  // Each macro therefore takes both from a register of its own, which the
+  // placer puts beside it: bits 0 to 7 serve the banks, bits 8 to 15 the intake
+  // macros. Every copy follows the next-state rule of active and op_data above,
+  // so it equals them in every cycle; keep stops synthesis from merging the
+  // copies back into one register.
+  logic end_run;
+  logic flip_data;
+
+  assign end_run = !op_valid && last_check;
+  assign flip_data = op_valid && two_ops && !next_element;
+
+  for (genvar m = 0; m < 16; m++) begin : g_macro
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (clear) begin
+        macro_active[m] <= 1'b0;
+        macro_data[m] <= 1'b0;
+      end else if (start) begin
+        macro_active[m] <= 1'b1;
+        macro_data[m] <= 1'b0;
+      end else begin
+        if (end_run) begin
+          macro_active[m] <= 1'b0;
+        end
+        if (flip_data) begin
+          macro_data[m] <= !macro_data[m];
+        end
+      end
+    end
+  end
 
   // fail flags
   logic [15:0] mismatch;

@@ -161,7 +161,8 @@ module opu_top
   logic                mbist_ram_read;
   logic                mbist_ram_write;
   logic [5:0]          mbist_ram_addr;
-  logic                mbist_ram_data;
+  logic [15:0]         mbist_macro_active;
+  logic [15:0]         mbist_macro_data;
   logic [7:0][63:0]    ram_read_data;
   logic                intake_valid;
   logic [511:0]        intake_record;
@@ -179,11 +180,11 @@ module opu_top
     .record_data  (intake_record),
     .read_room    (read_room),
     .slot_free    (slot_free),
-    .mbist_active (mbist_active),
+    .mbist_active (mbist_macro_active[15:8]),
     .mbist_write  (mbist_ram_write),
     .mbist_read   (mbist_ram_read),
     .mbist_addr   (mbist_ram_addr),
-    .mbist_data   (mbist_ram_data),
+    .mbist_data   (mbist_macro_data[15:8]),
     .ram_read_data(ram_read_data)
   );
 
@@ -292,7 +293,6 @@ module opu_top
   logic                      mbist_bank_enable;
   logic                      mbist_bank_write;
   logic [7:0]                mbist_bank_addr;
-  logic                      mbist_bank_data;
   logic                      mbist_bank_check;
   logic [TILES-1:0][255:0]   bank_read_data;
   logic [TILES-1:0]          bank_all_ones;
@@ -310,14 +310,14 @@ module opu_top
     .reset_hold    (reset_hold),
     .start         (mbist_go),
     .active        (mbist_active),
+    .macro_active  (mbist_macro_active),
+    .macro_data    (mbist_macro_data),
     .bank_enable   (mbist_bank_enable),
     .bank_write    (mbist_bank_write),
     .bank_addr     (mbist_bank_addr),
-    .bank_data     (mbist_bank_data),
     .ram_read      (mbist_ram_read),
     .ram_write     (mbist_ram_write),
     .ram_addr      (mbist_ram_addr),
-    .ram_data      (mbist_ram_data),
     .bank_check    (mbist_bank_check),
     .bank_all_ones (bank_all_ones),
     .bank_any_one  (bank_any_one),
@@ -345,11 +345,11 @@ module opu_top
       .write_data  (column_data[COLUMN]),
       .read        (bank_req),
       .read_addr   (bank_addr),
-      .mbist_active(mbist_active),
+      .mbist_active(mbist_macro_active[t]),
       .mbist_enable(mbist_bank_enable),
       .mbist_write (mbist_bank_write),
       .mbist_addr  (mbist_bank_addr),
-      .mbist_data  (mbist_bank_data),
+      .mbist_data  (mbist_macro_data[t]),
       .mbist_check (mbist_bank_check),
       .read_data   (bank_read_data[t]),
       .read_all_ones(bank_all_ones[t]),
