@@ -122,10 +122,9 @@ proc opu_tile_insertion {} {
 # Points at the start of a path of corners and every 65 um along it, ending on
 # its last corner. Each stage is a BUFx16f driving 65 um of wire; the tree
 # report below gives the clock slew that this leaves.
-proc opu_path_points {corners} {
+proc opu_path_points {corners {step 65.0}} {
   set points [list [lindex $corners 0]]
   set carried 0.0
-  set step 65.0
   for {set i 1} {$i < [llength $corners]} {incr i} {
     lassign [lindex $corners [expr {$i - 1}]] x0 y0
     lassign [lindex $corners $i] x1 y1
@@ -335,10 +334,23 @@ dict for {name iterms} $sram_insts {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  opu_buffer_loads $net $iterms BUFx12f_ASAP7_75t_L sram_clock_$sram_count \
-    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  incr sram_count
-  puts [format "opu_top: %s on %s, %.1f um away" $name [$net getName] [ord::dbu_to_microns $best_distance]]
+
+  # A repeater every 40 um from the net's sink to the macro. With one buffer at
+  # the sink, g_tile[7]'s bank hung on 136 um of wire, whose delay hardly
+  # scales between the corners: the bank was clocked 88 ps before its MBIST
+  # registers at the slow corner and 163 ps after them at the fast one, so hold
+  # repair put delay cells on paths that then missed setup by 182 ps (TN2).
+  set start [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set end [list [expr {[ord::dbu_to_microns $pin_x] - 3.0}] [ord::dbu_to_microns $pin_y]]
+  set points [opu_path_points [list $start [list [lindex $end 0] [lindex $start 1]] $end] 40.0]
+  set loads $iterms
+  foreach point [lreverse $points] {
+    opu_buffer_loads $net $loads BUFx12f_ASAP7_75t_L sram_clock_$sram_count $point
+    set loads [list [[$block findInst sram_clock_$sram_count] findITerm A]]
+    incr sram_count
+  }
+  puts [format "opu_top: %s on %s, %.1f um away, %d repeaters" $name [$net getName] \
+    [ord::dbu_to_microns $best_distance] [llength $points]]
   # The clock pins are on the macros' west edges, so the delay stages go 3 um
   # west of them, into the pin channel.
   set pin [sta::find_pin "$name/[[[lindex $iterms 0] getMTerm] getName]"]
