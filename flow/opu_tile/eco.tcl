@@ -54,16 +54,21 @@ proc opu_offset {corners means} {
   return $offset
 }
 
-# connections and places before the edits
+# connections and places before the edits of a round
+proc opu_snapshot {} {
+  global block nets_before insts_before
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [opu_terms $net]
+  }
+  set insts_before {}
+  foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
 remove_fillers
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [opu_terms $net]
-}
-set insts_before {}
-foreach inst [$block getInsts] {
-  dict set insts_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+opu_snapshot
 global_route -start_incremental
 
 # load splits
@@ -124,6 +129,7 @@ foreach port [get_ports scan_out*] {
 # and moving it would serve no check. scan_en and test_mode are left out: they
 # reach every scan flop, but each mode holds them by case analysis, so they start
 # no timed port path (with them in, every register counted as a port register).
+set clock_window [expr {([info exists ::env(OPU_ECO_CLOCK_WINDOW_PS)] ? $::env(OPU_ECO_CLOCK_WINDOW_PS) : 30) * 1e-12}]
 set clock_reach [ord::microns_to_dbu [expr {[info exists ::env(OPU_ECO_CLOCK_REACH_UM)] ? $::env(OPU_ECO_CLOCK_REACH_UM) : 10}]]
 set registers {}
 foreach cell [all_registers -cells] {
@@ -179,7 +185,7 @@ lassign [::clock_arrival::measure clk] clock_name pins means
 set moved {}
 set stuck {}
 dict for {pin corners} $pins {
-  if {[opu_offset $corners $means] <= 30e-12} {
+  if {[opu_offset $corners $means] <= $clock_window} {
     continue
   }
   if {![dict exists $port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
@@ -279,9 +285,11 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
-# The margin is 1 ps above the flow's, because the new wires also change the
-# coupling of untouched paths, by up to 0.3 ps of hold.
+# Setup comes first, because detailed routing of the base took up to 26 ps from
+# paths that met at global route (R11). The hold margin is 1 ps above the flow's,
+# because the new wires also change the coupling of untouched paths.
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 1}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Input delays hang on the register nearest the mean at both corners in this
@@ -338,69 +346,111 @@ foreach net $clock_nets {
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
-# legalize the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net whose pins changed or moved
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [opu_terms $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
-      dict set changed [[$term getNet] getName] [$term getNet]
+# Legalizes the new and resized cells only, routes again every net whose pins
+# changed or moved, and stops on any violation left.
+proc opu_route_changes {round} {
+  global block nets_before insts_before reports
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-# The router can stop with DRT-1231 on a pin of an untouched net, and the session
-# is then run again with that pin listed here, so that its net is routed afresh.
-if {[info exists ::env(OPU_ECO_REROUTE)] && [file exists $::env(OPU_ECO_REROUTE)]} {
-  set handle [open $::env(OPU_ECO_REROUTE)]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      dict set changed [$net getName] $net
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [opu_terms $net]} {
+      dict set changed $name $net
     }
   }
-  close $handle
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [[$term getNet] getName] [$term getNet]
+      }
+    }
+  }
+
+  # The router can stop with DRT-1231 on a pin of an untouched net, and the
+  # session is then run again with that pin listed here, so that its net is
+  # routed afresh.
+  if {[info exists ::env(OPU_ECO_REROUTE)] && [file exists $::env(OPU_ECO_REROUTE)]} {
+    set handle [open $::env(OPU_ECO_REROUTE)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        dict set changed [$net getName] $net
+      }
+    }
+    close $handle
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 945 "Round $round: [dict size $changed] nets to route again."
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations != 0} {
+    utl::error FLW 947 "Detailed route left $violations violations."
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 948 "Nets are left unrouted."
   }
 }
-utl::info FLW 945 "[dict size $changed] nets to route again."
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# detailed route, with the flow's settings
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations != 0} {
-  utl::error FLW 947 "Detailed route left $violations violations."
+# Extracts the routed tile and reads the result at both corners, as the final
+# report does.
+proc opu_extract {round} {
+  global results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/eco_round_$round.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_round_$round.spef
+  }
 }
-if {![design_is_routed]} {
-  utl::error FLW 948 "Nets are left unrouted."
+
+opu_route_changes 1
+define_process_corner -ext_model_index 0 X
+opu_extract 1
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+utl::info FLW 951 "Round 1 extracted: setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps."
+
+# second round on the extracted tile
+# The clock moves and new wires shift arrivals that round 1 could only estimate
+# (R11's ECO left -16.1 ps of setup and -0.4 ps of hold at sign-off). Round 2
+# repairs what the extraction shows, with the clock nets held again.
+if {$setup_slack < 0 || $hold_slack * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+  opu_snapshot
+  global_route -start_incremental
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  opu_route_changes 2
+  opu_extract 2
+  utl::info FLW 952 "Round 2 extracted: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 }
 
 # fill, supplies and results
