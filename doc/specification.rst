@@ -582,6 +582,13 @@ equal the originals in every cycle. From one register, the select reached
 about 2,700 mux inputs along the spine and missed setup by 43 to 49 ps at
 global route (run TN1).
 
+The controller's own clock gate opens for the whole start window, the cycle
+in which ``start_confirm`` is high, rather than for the start decision. The
+decision ends an idle check that spans the die, and the gate's clock pin sits
+about 385 ps ahead of the registers on the tree, so an enable taken from it
+missed setup by 149 ps at global route (run TN3). In a window cycle that does
+not start a run, the sequencer holds its state.
+
 Floorplan
 ---------
 

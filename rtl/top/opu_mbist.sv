@@ -12,6 +12,7 @@ module opu_mbist (
   input  logic              clear,
   input  logic              reset_hold,
   input  logic              start,
+  input  logic              start_window,
   output logic              active,
   output logic [15:0]       macro_active,
   output logic [15:0]       macro_data,
@@ -63,9 +64,14 @@ module opu_mbist (
   // sequencer
   logic control_clk;
 
+  // The gate opens for the whole start window rather than for start itself.
+  // start ends a die-wide idle check, and the gate's clock pin sits about
+  // 385 ps ahead of the registers on the tree, so that enable missed setup by
+  // 149 ps at global route (run TN3). In a window cycle without start, the
+  // sequencer and the macro-side copies hold their state.
   opu_clock_gate u_control_gate (
     .clk        (clk),
-    .enable     (active | start | clear),
+    .enable     (active | start_window | clear),
     .test_enable(test_enable),
     .gated_clk  (control_clk)
   );

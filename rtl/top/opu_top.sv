@@ -309,6 +309,7 @@ module opu_top
     .clear         (top_reset),
     .reset_hold    (reset_hold),
     .start         (mbist_go),
+    .start_window  (start_confirm),
     .active        (mbist_active),
     .macro_active  (mbist_macro_active),
     .macro_data    (mbist_macro_data),
