@@ -267,6 +267,118 @@ proc opu_delay_to_targets {items master} {
   return $counts
 }
 
+# gated branches toward the mean
+# The tree builder balances the branches behind clock gates coarsely. In TN3 the
+# dispatch's hold-data branch arrived well after its stage-data branch, and
+# paths between them missed setup by up to 137 ps at global route. A leaf gate
+# whose registers arrive on average more than 15 ps after the mean takes its
+# clock from the net up its own branch that brings them nearest the mean,
+# within 40 um of the gate; one whose registers arrive more than 15 ps before
+# it gets delay stages in front of its clock pin.
+proc opu_clock_driver {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return $driver
+}
+
+proc opu_branch_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  while {[set driver [opu_clock_driver $net]] ne ""} {
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        return [get_full_name $cell]
+      }
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name pins means
+set branch_times {}
+dict for {pin corners} $pins {
+  set gate [opu_branch_gate $pin]
+  if {$gate ne ""} {
+    dict lappend branch_times $gate [expr {[sta::time_sta_ui [dict get $corners slow]] - [sta::time_sta_ui [dict get $means slow]]}]
+  }
+}
+set parents {}
+foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+  set parent [opu_branch_gate [get_pins -of_objects $gate -filter "name==CLK"]]
+  if {$parent ne ""} {
+    dict set parents $parent 1
+  }
+}
+
+set gate_reach [ord::microns_to_dbu 40]
+set late_moves {}
+set early_items {}
+dict for {gate offsets} $branch_times {
+  if {[dict exists $parents $gate]} continue
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {abs($offset) <= 15.0} continue
+  set clock_pin [get_pins $gate/CLK]
+  set here [opu_arrival $clock_pin]
+  set inst [sta::sta_to_db_inst [get_cells $gate]]
+  lassign [$inst getLocation] gate_x gate_y
+  if {$offset < 0} {
+    set location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+    dict set early_items $gate [list $clock_pin [list [$inst findITerm CLK]] $location [expr {$here - $offset}]]
+    puts [format "opu_top: %s, %d registers %.1f ps before the mean" $gate [llength $offsets] [expr {-$offset}]]
+    continue
+  }
+  set best [list $offset ""]
+  set net [get_nets -of_objects $clock_pin]
+  while {[set driver [opu_clock_driver $net]] ne ""} {
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set up [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    set up_driver [opu_clock_driver $up]
+    if {$up_driver eq ""} break
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $up_driver]] getLocation] x y
+    set shifted [expr {$offset + [opu_arrival $up_driver] - $here}]
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $gate_reach && abs($shifted) < abs([lindex $best 0]) - 3.0} {
+      set best [list $shifted $up]
+    }
+    set net $up
+  }
+  puts [format "opu_top: %s, %d registers %.1f ps after the mean" $gate [llength $offsets] $offset]
+  if {[lindex $best 1] ne ""} {
+    lappend late_moves $gate [lindex $best 1] [lindex $best 0]
+  }
+}
+
+set left {}
+foreach {gate net offset} $late_moves {
+  set term [sta::sta_to_db_pin [get_pins $gate/CLK]]
+  lappend left [[$term getNet] getName]
+  $term disconnect
+  $term connect [sta::sta_to_db_net $net]
+  puts [format "opu_top: %s moves to %s, estimated %.1f ps from the mean" $gate [get_full_name $net] $offset]
+}
+
+# buffers left clocking nothing, once every gate has moved
+foreach name [lsort -unique $left] {
+  set old [$block findNet $name]
+  while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} break
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $up
+  }
+}
+set counts [opu_delay_to_targets $early_items BUFx4_ASAP7_75t_L]
+puts "opu_top: [expr {[llength $late_moves] / 3}] late gates moved, [tcl::mathop::+ 0 {*}[dict values $counts]] delay stages before [dict size $early_items] early gates"
+set clk_mean [mean_clock_arrival clk slow]
+
 # each tile pin up to the registers' mean less the tile's insertion
 set tile_target [expr {$clk_mean - $tile_insertion}]
 set items {}
