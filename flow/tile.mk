@@ -144,8 +144,8 @@ ci-tile-place: tile-check-floorplan tile-check-floorplan-bad tile-early
 
 # ECO on the routed tile, written as a variant of its own: the ECO session writes the
 # variant's 6_1_fill.odb from the base variant's 6_final.odb and SPEF, and ORFS then
-# writes its final views. Keyed on the final stage and the ECO script. Both run on four
-# threads, so that other flow runs can share the machine.
+# writes its final views. Keyed on the final stage and the ECO script. The session
+# runs on eight threads and ORFS's final views on four.
 OPU_TILE_ECO_RESULTS := $(OPU_TILE_WORK)/results/asap7/opu_tile/eco
 OPU_TILE_ECO_VARS := $(OPU_TILE_WORK)/objects/asap7/opu_tile/eco/vars.sh
 OPU_TILE_ECO_LOG := $(OPU_TILE_WORK)/logs/asap7/opu_tile/eco/5_4_eco.log
@@ -158,7 +158,7 @@ OPU_TILE_ECO_REROUTE := $(OPU_TILE_WORK)/reports/asap7/opu_tile/eco/drt_1231_pin
 
 # Argument: settings that override the variant's own, OPU_ECO_LOG among them.
 OPU_TILE_ECO = ( . $(OPU_TILE_ECO_VARS) && export OPU_ECO_BASE=$(OPU_TILE_RESULTS) $(1) && \
-  $(OPENROAD_EXE) -exit -no_init -threads 4 -log $$OPU_ECO_LOG flow/opu_tile/eco.tcl > /dev/null )
+  $(OPENROAD_EXE) -exit -no_init -threads 8 -log $$OPU_ECO_LOG flow/opu_tile/eco.tcl > /dev/null )
 
 tile-eco: tile-final
 	@mkdir -p $(OPU_TILE_ECO_RESULTS) $(dir $(OPU_TILE_ECO_LOG)) $(OPU_TILE_WORK)/reports/asap7/opu_tile/eco

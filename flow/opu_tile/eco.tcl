@@ -427,31 +427,6 @@ proc opu_extract {round} {
 }
 
 opu_route_changes 1
-define_process_corner -ext_model_index 0 X
-opu_extract 1
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-utl::info FLW 951 "Round 1 extracted: setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps."
-
-# second round on the extracted tile
-# The clock moves and new wires shift arrivals that round 1 could only estimate
-# (R11's ECO left -16.1 ps of setup and -0.4 ps of hold at sign-off). Round 2
-# repairs what the extraction shows, with the clock nets held again.
-if {$setup_slack < 0 || $hold_slack * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
-  opu_snapshot
-  global_route -start_incremental
-  foreach net $clock_nets {
-    $net setDoNotTouch 1
-  }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
-  foreach net $clock_nets {
-    $net setDoNotTouch 0
-  }
-  opu_route_changes 2
-  opu_extract 2
-  utl::info FLW 952 "Round 2 extracted: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
-}
 
 # fill, supplies and results
 filler_placement $::env(FILL_CELLS)
@@ -460,3 +435,17 @@ global_connect
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
 file copy -force $results/6_1_fill.sdc $results/5_route.sdc
+
+# timing of the extracted tile
+# extract_parasitics drops the router's min-area patches from the wires (R12's
+# first ECO lost all of them, 8,400 Min_Area and 2,300 Corner_Spacing misses at
+# sign-off), so it runs only after the database is written, and a miss that it
+# shows is reported for sign-off rather than repaired in this session.
+define_process_corner -ext_model_index 0 X
+opu_extract 1
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+utl::info FLW 951 "Extracted: setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps."
+if {$setup_slack < 0 || $hold_slack < 0} {
+  utl::warn FLW 953 "The extracted tile misses setup or hold; sign-off will judge it."
+}
