@@ -37,6 +37,10 @@ R11    after      90.72    global rt.  +10.6      0       +6.1      not kept    
 R11    after      90.72    routed      -15.8      -230    not read  4,559        58.2%       tile_route_03
 R11    after      90.72    ECO         stopped    none    none      none         none        tile_route_03
 R11    after      90.72    ECO         -16.1      -27     -0.4      4,529        not read    tile_route_03
+R12    after      90.72    tree        +27.7      0       +6.0      not kept     not kept    tile_route_04
+R12    after      90.72    global rt.  +11.5      0       +6.0      not kept     not kept    tile_route_04
+R12    after      90.72    routed      +1.5       0       -2.3      not kept     not kept    tile_route_04
+R12    after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       tile_route_04
 =====  =========  =======  ==========  =========  ======  ========  ===========  ==========  ===========
 
 The first synthesis and the choice of ``EDGES_PER_CYCLE`` are in
@@ -102,6 +106,19 @@ TE7     frozen     tile S5      ECO         -108.6     -1,694     -3.4       6,4
 TN1     after      tile R11     placed      +1.4       0          -60.5      not kept     not kept    top_route_04
 TN1     after      tile R11     tree        -4.3       -7.4       -13.6      not kept     not kept    top_route_04
 TN1     after      tile R11     global rt.  -49.1      -5,788     -25.4      not kept     not kept    top_route_04
+TN2     after      tile R12     placed      +0.0       0          -60.3      not kept     not kept    top_route_05
+TN2     after      tile R12     tree        -182.3     -21,192    -27.4      not kept     not kept    top_route_05
+TN2     after      tile R12     global rt.  -273.7     -44,081    -38.6      not kept     not kept    top_route_05
+TN3     after      tile R12     tree        -152.6     -5,742     -27.4      not kept     not kept    top_route_05
+TN3     after      tile R12     global rt.  -149.2     -8,332     -40.2      not kept     not kept    top_route_05
+TN4     after      tile R12     tree        -77.3      -1,734     -33.4      not kept     not kept    top_route_05
+TN4     after      tile R12     global rt.  -86.7      -3,338     -36.0      not kept     not kept    top_route_05
+TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
+TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
+TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
+TKA     after      tile tree    tree        -153.0     -15,140    -55.3      not kept     not kept    top_cts_03
+TKA     after      tile tree    global rt.  -175.8     -21,540    -58.7      not kept     not kept    top_cts_03
+TKC     after      tile tree    tree        -86.4      -2,470     -4.6       not kept     not kept    top_cts_03
 ======  =========  ===========  ==========  =========  =========  =========  ===========  ==========  ================
 
 TP1 and TP2 ran on an interim top RTL with the tile as an outline only, so
@@ -133,3 +150,11 @@ TE4 and TE5 on DRT-1231 in their detailed routes (TE5's last session by hand,
 its clock-gate step breaking the port window), TE6 by the stage's own guard on
 the short at ``scan_out[9]``. TE7 routed clean; its row gives sign-off's
 figures (TS3), hold the worst of all corners.
+
+TN2 to TN4 ran on the RTL with the MBIST copies (commit 4bc7b66) and the views
+of tile run R12's routed base, each from the tree stage of the one before; TN3
+adds the SRAM clock repeaters, TN4 the balancing of gated branches. TK0, TKA
+and TKC share one placement on the tile's tree-stage views: TK0 is the
+private-chain tree, TKA and TKC the second spine trunk (top_cts_03). Global
+routing left 2 gcell-tracks over capacity in each of these runs, and none
+was taken to detailed routing.

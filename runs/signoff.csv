@@ -11,18 +11,18 @@ opu_tile,bench_partial_start_ns,374
 opu_tile,bench_random_bank_ops_per_kcycle,6753
 opu_tile,bench_workload_end_ns,4009
 opu_tile,bench_workload_start_ns,1569
-opu_tile,cell_area_um2,4652.61
-opu_tile,core_area_um2,8626.69
-opu_tile,die_area_um2,8828.48
+opu_tile,cell_area_um2,4522.67
+opu_tile,core_area_um2,8035.33
+opu_tile,die_area_um2,8230.12
 opu_tile,excepted_endpoints,0
 opu_tile,exceptions,4
-opu_tile,hold_slack_ns,0.006883
+opu_tile,hold_slack_ns,0.006087
 opu_tile,period_ns,0.88889
-opu_tile,power_mw,6.97652
-opu_tile,setup_slack_ns,0.004622
-opu_tile,synth_cells,26223
+opu_tile,power_mw,6.63413
+opu_tile,setup_slack_ns,0.014409
+opu_tile,synth_cells,25633
 opu_tile,timed_endpoints,23373
-opu_tile,wire_length_um,154212
+opu_tile,wire_length_um,143946
 opu_top,bench_bank_ops_per_kcycle,8002
 opu_top,bench_box_latency_cycles,16
 opu_top,bench_boxes_per_kcycle,1000

@@ -11,9 +11,9 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 ![placed top: control column on the west, eight banks in the spine, tiles above and below](runs/top_placed.png)
 
 The design is **not signed off** as a whole. The tile is: its full sign-off
-on the ECO'd routed tile ends in SIGNOFF PASS (S4, and S5 on the same tile
-built again from an empty build folder), with its figures recorded in
-`runs/signoff.csv`. The top is routed on the TC6 floorplan and repaired by
+T12 on the ECO of run R12, at the 90.72 um outline and on the current RTL,
+ends in SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`
+(earlier, S4 and S5 at the 93.96 um outline). The top is routed on the TC6 floorplan and repaired by
 its ECO stage (TE7); its full sign-off run TS3 (with `--record`) ends in
 SIGNOFF FAIL with these open: setup -108.6 ps over 119 endpoints (inputs
 from the update port into the MBIST start logic and two clock-gate enables,
@@ -27,17 +27,19 @@ had outgrown (scan-out buffers among them), now
 removed. Every miss has its row in `signoff/pending`, and the run records
 in `runs/` give the causes.
 
-Those sign-off figures predate the RTL changes after freeze and the tile's
-90.72 um outline. On the current revision, the tile has been built again
-through routing (run R11: 58.2% of the core less the keep-out, detailed
-route clean) and through its ECO stage. A partial sign-off of that ECO
-(run T11, no `--record`, DRC and the function checks not run) fails setup
-by 16.1 ps on 4 endpoints, hold by 0.4 ps on one scan path and the port
-register window on 94 of 680 registers, and passes LVS, routing, electrical
-and the constraint checks. Neither level has a full sign-off run on it. The top on the
-new RTL has reached global route (TN1: setup -49.1 ps, hold -25.4 ps, 2
-gcell-tracks over capacity), still on the committed clock tree; the trunk
-along the spine is open (`runs/top_route_04.rst`).
+The top's sign-off figures predate the RTL changes after freeze and the
+tile's 90.72 um outline. On the current revision the tile has been rebuilt from an
+empty build folder through routing and its ECO stage (run R12, 58.1% of the
+core less the keep-out), with its read branch moved to the mean clock
+arrival at the tree and setup repaired in the ECO; its full sign-off on that
+database, T12, passes (see `runs/tile_route_04.rst`). The top on the current RTL
+has reached global route only (TN4: setup -86.7 ps, TNS -3.3 ns, hold
+-36.0 ps, 2 gcell-tracks over capacity), on the private-chain clock tree with
+SRAM clock repeaters and gated branches balanced to the mean; two spine
+trunks have been tried and not adopted (`runs/top_cts_03.rst`,
+`runs/top_route_04.rst`, `runs/top_route_05.rst`). The top has no sign-off
+run on the current RTL, and `make signoff` has not been run from a clean
+checkout.
 
 ## RTL freeze
 
@@ -58,7 +60,8 @@ tile's full run on run R6, S2 the layout and timing checks on its ECO E1, S3
 and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it), S5 the
 same on the tile built again, TS1 the top's full run on the routed TC5
 (with `--record`), TS2 the same on the routed TC6, and TS3 (with `--record`) on
-TE7, the ECO of the routed TC6.
+TE7, the ECO of the routed TC6. T12 is the tile's full run (with `--record`)
+on the ECO of run R12, at the 90.72 um outline and on the RTL after freeze.
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -69,17 +72,17 @@ TE7, the ECO of the routed TC6.
 | bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | `signoff --only mutants` |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
-| tile cells (synthesized) | about 26,000 | 26,223 | S1 `synth_cells` |
+| tile cells (synthesized) | about 26,000 | 25,633 | T12 `synth_cells` |
 | top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
-| tile setup / hold WNS, extracted, every mode and corner | not negative | +4.6 / +6.9 ps (+4.9 / +2.6 before the ECO) | S4 (S1) |
-| tile slew, port buffers, port registers near the mean | met | met (25 slew pins, 4 ports and 2 registers before the ECO) | S4 (S1) |
+| tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T12 on run R12's ECO (S4) |
+| tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T12 (T11) |
 | top setup / hold WNS, extracted, every mode and corner | not negative | -108.6 / -3.4 ps (119 and 5 endpoints); before the ECO -104.2 / -47.4 ps (TS2), TC5 -89.5 / -38.7 ps | TS3 (TS2, TS1) |
 | top slew, port buffers, port registers near the mean | met | 3 slew pins at the slow corner, 6 at the fast one (TS2: 70), 1 clock pin (TS2: 2); scan-out ports buffered; port registers met | TS3 (TS2) |
 | top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | runs TC5, TC6 (TC4) |
-| tile DRC, LVS, equivalence | clean | clean | S1, S2, S4 |
+| tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T12 |
 | top DRC, LVS, equivalence | clean | clean (TS2: one short at a scan-out port on a VSS strap; TC5 16 DRC markers and an LVS short) | TS3 (TS2, TS1) |
-| tile utilization after the keep-out | 58% | 55.6% routed | `make tile-utilization`, run R6 |
-| tile outline, aspect | aspect at most 1.2 | 93.96 x 93.96 um | `flow/opu_tile/config.mk` |
+| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization`, run R12's ECO |
+| tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T12 `die_area_um2` |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
 | flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.93% (7,240 of 7,245) | `make clock-gates` on the final netlists (TE7) |
 | SLVT share | at most 35% per level | tile 13.8%, top 5.3% (routed) | `make slvt-share` (TE7) |
@@ -88,7 +91,7 @@ TE7, the ECO of the routed TC6.
 | static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share (TC5, before the grid change: unit 2.14%, 2.15%, top over its share) | `make ir-maps` (TE7) |
 | IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.24%, VSS 1.42% (TS2 2.08%, 1.93%) | S4, TS3 (TS2) |
 | top power, sign-off workload | recorded | 114.8 mW | TS3 |
-| tile power, sign-off workload | recorded | 6.98 mW | S4 |
+| tile power, sign-off workload | recorded | 6.63 mW | T12 |
 | scan shift through every chain | all chains | tile 4 of 4, top 16 of 16 (53,853 scan flops), final netlists | `make scan-shift-tile` (TC5), `make scan-shift-top` (TE7) |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
