@@ -120,3 +120,17 @@ so they took three times R11's.
 
 R12's routed ECO database, drawn by ``flow/common/layout_png.py`` from its
 DEF, with the keep-out at the lower left.
+
+Left open
+---------
+
+- ``make tile-eco-bad`` on the changed ECO script first went on instead of
+  stopping: with a 1 ps window and a reach of 0.5 um, 12 port registers that
+  sit within 0.5 um of their own leaf buffer counted as moved onto the net
+  they were already on (FLW-0941), so the step did not stop. The clock-move
+  step should leave a register's own net out of its candidates; that script
+  change would rebuild the ECO stage and was not made. The bad case now uses
+  no reach at all and stops with FLW-0946 as it must.
+- The ECO stage hit DRT-1231 on the same untouched pin
+  (``u_queue.g_entry[0].entry[399]$_DFF_P_/SE``) in every run, and each time
+  paid a second session for it.

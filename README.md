@@ -86,7 +86,7 @@ on the ECO of run R12, at the 90.72 um outline and on the RTL after freeze.
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
 | flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.93% (7,240 of 7,245) | `make clock-gates` on the final netlists (TE7) |
 | SLVT share | at most 35% per level | tile 13.8%, top 5.3% (routed) | `make slvt-share` (TE7) |
-| SRAM enables without an access, idle and workload | none | idle none; workload 3,382 unused reads per intake slice | `make macro-enables` |
+| SRAM enables without an access, idle and workload | none | none (before the RTL change after freeze: 3,382 unused reads per intake slice in the workload) | `make macro-enables` on the RTL of commit e9a5226 |
 | idle / partial-load power against full load | at most 15% / 30% | 8.0% / 16.9% of 85.3 mW (routed top and tile, extracted) | `make power-ratio` (TE7) |
 | static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share (TC5, before the grid change: unit 2.14%, 2.15%, top over its share) | `make ir-maps` (TE7) |
 | IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.24%, VSS 1.42% (TS2 2.08%, 1.93%) | S4, TS3 (TS2) |
