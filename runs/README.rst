@@ -113,6 +113,9 @@ TN3     after      tile R12     tree        -152.6     -5,742     -27.4      not
 TN3     after      tile R12     global rt.  -149.2     -8,332     -40.2      not kept     not kept    top_route_05
 TN4     after      tile R12     tree        -77.3      -1,734     -33.4      not kept     not kept    top_route_05
 TN4     after      tile R12     global rt.  -86.7      -3,338     -36.0      not kept     not kept    top_route_05
+TN5     window     tile R12 ECO placed      +0.4       0          -45.3      not kept     not kept    top_route_05
+TN5     window     tile R12 ECO tree        -79.4      -2,638     -20.5      not kept     not kept    top_route_05
+TN5     window     tile R12 ECO global rt.  -97.0      -6,485     -21.9      not kept     not kept    top_route_05
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -153,7 +156,9 @@ figures (TS3), hold the worst of all corners.
 
 TN2 to TN4 ran on the RTL with the MBIST copies (commit 4bc7b66) and the views
 of tile run R12's routed base, each from the tree stage of the one before; TN3
-adds the SRAM clock repeaters, TN4 the balancing of gated branches. TK0, TKA
+adds the SRAM clock repeaters, TN4 the balancing of gated branches. TN5 is
+built from synthesis on the RTL with the MBIST start window (commit e9a5226)
+and the views of R12's ECO database. TK0, TKA
 and TKC share one placement on the tile's tree-stage views: TK0 is the
 private-chain tree, TKA and TKC the second spine trunk (top_cts_03). Global
 routing left 2 gcell-tracks over capacity in each of these runs, and none

@@ -88,5 +88,33 @@ into the AXI read-data registers on ``aclk`` (-38.6 ps in TN2, -36.0 ps in
 TN4), between the two clocks' trees. Global routing left 2 gcell-tracks over
 capacity in every run.
 
-TN5 starts from synthesis on the RTL with the start-window change (commit
-e9a5226) and the views of R12's ECO database, with the tree of TN4.
+TN5: start window, views of the signed-off tile
+-----------------------------------------------
+
+TN5 is built from synthesis on the RTL with the start-window change (commit
+e9a5226), the views of R12's ECO database (which T12 signed off) and TN4's
+tree hook. The MBIST gate enable left the list, and hold improved, but the
+box data inputs now lead at both stages:
+
+==========================  ===========
+figure                      TN5
+==========================  ===========
+placed: setup / hold (ps)   +0.4 / -45.3
+tree: setup WNS (ps)        -79.4
+tree: setup TNS (ns)        -2.6
+tree: hold WNS (ps)         -20.5
+global rt.: setup WNS (ps)  -97.0
+global rt.: setup TNS (ns)  -6.5
+global rt.: hold WNS (ps)   -21.9
+overflow (gcell-tracks)     2
+wire length (um)            1,023,414
+==========================  ===========
+
+The ten worst paths at global route all start at ``box_data`` ports
+(``box_data[33]`` -97.0 ps); the next class is ``upd_data`` (-21.9 ps).
+As in TN3's ``box_valid`` path, these inputs count from the register at the
+mean, reach their box register through a hold delay cell at the port, and
+the box register gate's branch arrives before the mean; the tree hook moved
+38 late gates and put 33 stages before 27 early ones, but the input paths
+still carry the hold repair's delay cells. Run times: synthesis 140 s,
+floorplan 154 s, placement 1,051 s, tree 1,166 s, global route 871 s.

@@ -33,8 +33,9 @@ empty build folder through routing and its ECO stage (run R12, 58.1% of the
 core less the keep-out), with its read branch moved to the mean clock
 arrival at the tree and setup repaired in the ECO; its full sign-off on that
 database, T12, passes (see `runs/tile_route_04.rst`). The top on the current RTL
-has reached global route only (TN4: setup -86.7 ps, TNS -3.3 ns, hold
--36.0 ps, 2 gcell-tracks over capacity), on the private-chain clock tree with
+has reached global route only (TN5: setup -97.0 ps over the box data
+inputs, TNS -6.5 ns, hold -21.9 ps, 2 gcell-tracks over capacity), on the
+private-chain clock tree with
 SRAM clock repeaters and gated branches balanced to the mean; two spine
 trunks have been tried and not adopted (`runs/top_cts_03.rst`,
 `runs/top_route_04.rst`, `runs/top_route_05.rst`). The top has no sign-off
