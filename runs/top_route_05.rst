@@ -112,9 +112,20 @@ wire length (um)            1,023,414
 
 The ten worst paths at global route all start at ``box_data`` ports
 (``box_data[33]`` -97.0 ps); the next class is ``upd_data`` (-21.9 ps).
-As in TN3's ``box_valid`` path, these inputs count from the register at the
-mean, reach their box register through a hold delay cell at the port, and
-the box register gate's branch arrives before the mean; the tree hook moved
-38 late gates and put 33 stages before 27 early ones, but the input paths
-still carry the hold repair's delay cells. Run times: synthesis 140 s,
+As in TN3's ``box_valid`` path, the input delay counts from a register
+clocked at 796.6 ps, the box register captures at 677.9 ps, and the path
+carries three HB4xp67 hold delay cells (413 ps at the slow corner)::
+
+   796.6  796.6   clock network delay (propagated)
+   356.0 1152.6 v input external delay
+   134.8 1291.9 v hold19521/Y (HB4xp67_ASAP7_75t_R)
+   156.1 1448.0 v hold14741/Y (HB4xp67_ASAP7_75t_R)
+   122.1 1614.2 v hold14742/Y (HB4xp67_ASAP7_75t_R)
+   677.9 1566.8   clock network delay (propagated)
+   -97.0   slack (VIOLATED)
+
+The tree hook moved 38 late gates and put 33 stages before 27 early ones,
+but the box register's branch still sits 119 ps before the input's
+reference, and hold repair pays for that skew at the fast corner with delay
+that setup then lacks at the slow one. Run times: synthesis 140 s,
 floorplan 154 s, placement 1,051 s, tree 1,166 s, global route 871 s.
