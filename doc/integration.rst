@@ -12,7 +12,8 @@ S5), unless another run is named.
 The design is not yet signed off as a whole. TS3 ends in SIGNOFF FAIL on
 setup (-108.6 ps at the slow corner over 119 endpoints), hold (-3.4 ps over
 5 endpoints), clock slew on one pin and 3 to 6 pins over the slew limit.
-The README and ``signoff/pending`` list every open item.
+Every sign-off miss stands in ``signoff/pending`` with its figure, and the
+run records list the open points of each run.
 
 Hand-off views
 --------------
@@ -322,7 +323,9 @@ Known limitations
   and the netlists only.
 - The intake reads a record again in every cycle in which dispatch cannot
   take it (3,382 such reads a slice in the full-load run), so the intake
-  macros are enabled in cycles without a useful access.
+  macros are enabled in cycles without a useful access. The RTL after
+  freeze reads a record only when dispatch takes it, but no hand-off of the
+  top has been built from that RTL yet.
 - The top's clock tree stays running when the unit is idle, so the top's
   own idle power is about a quarter of its full-load power (the unit's
   ratio is within its target).

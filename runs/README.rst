@@ -54,7 +54,7 @@ figures exactly.
 Top
 ---
 
-Every top run used 4 threads (``NUM_CORES=4``) and the same reading of timing
+Every top run up to TN5 used 4 threads (``NUM_CORES=4``), the later ones 8, and the same reading of timing
 as the tile's: setup at the slow corner with 5% derates (10% on the SRAMs) and
 27 ps of uncertainty, hold at the worse of both corners with 8 ps, and ideal
 clocks before the tree. Cell area leaves out taps and end caps. Utilization
@@ -113,9 +113,9 @@ TN3     after      tile R12     tree        -152.6     -5,742     -27.4      not
 TN3     after      tile R12     global rt.  -149.2     -8,332     -40.2      not kept     not kept    top_route_05
 TN4     after      tile R12     tree        -77.3      -1,734     -33.4      not kept     not kept    top_route_05
 TN4     after      tile R12     global rt.  -86.7      -3,338     -36.0      not kept     not kept    top_route_05
-TN5     window     tile R12 ECO placed      +0.4       0          -45.3      not kept     not kept    top_route_05
-TN5     window     tile R12 ECO tree        -79.4      -2,638     -20.5      not kept     not kept    top_route_05
-TN5     window     tile R12 ECO global rt.  -97.0      -6,485     -21.9      not kept     not kept    top_route_05
+TN5     window     R12 ECO      placed      +0.4       0          -45.3      not kept     not kept    top_route_05
+TN5     window     R12 ECO      tree        -79.4      -2,638     -20.5      not kept     not kept    top_route_05
+TN5     window     R12 ECO      global rt.  -97.0      -6,485     -21.9      not kept     not kept    top_route_05
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03

@@ -1,5 +1,5 @@
 Own checks on the routed tile and the top after its tree
-=======================================================
+========================================================
 
 The project's own checks ran on the routed tile (R6) and on the top's tree
 database (TC1), because the top has no routed database yet. Each check was
@@ -22,6 +22,12 @@ idle / partial power           10.5% / 19.3% of full load                       
 IR at 1.25 x full load         VDD 2.46%, VSS 2.37% (unit)                      fails
 flat timing                    setup -134.4 ps, hold -259.9 ps                  fails
 =============================  ===============================================  ===========
+
+Two of these misses have been mended since. The 90.72 um outline of commit
+4fe7a7d brings the routed tile to 58.1% (R12 after its ECO), and the RTL after
+freeze reads an intake register file only for a record that dispatch takes
+(commit 41cc630), so ``make macro-enables`` finds no unused read on it (commit
+2989151).
 
 Power comes from a Verilator run of the whole unit, the top netlist with the
 eight tile netlists, at the typical corner, with activity of every pin:
@@ -74,3 +80,30 @@ which points at the tiles' input paths from the top, but the paths behind the
 tile figure were not read one by one. The shift mode leaves 106,111 endpoints
 untimed, because OpenSTA passes no clock through a clock gate whose test
 enable is held at 1.
+
+Open points
+-----------
+
+- The scan shift simulation runs the netlist without delays, so it proves
+  the chains' connections and their order of shifting, not their hold
+  timing. It also takes each chain's expected length from the netlist
+  itself.
+- Sign-off's mutant check leaves these survivors, on the tile in T12 and on
+  the top on the RTL of commit e9a5226:
+
+  =====  ===========================================  ==========================================
+  level  mutant                                       why it survives
+  =====  ===========================================  ==========================================
+  top    ``axi_reset`` stuck at 0 in the register     it only repeats an access at an AXI reset,
+         access handover (``u_control.execute``)      whose outcome the interface leaves
+                                                      undefined
+  tile   the walker's address reset value             it is seen only on ``bank_addr`` while
+         (``u_walker.addr``)                          ``bank_req`` is low
+  tile   level 3's entry of the words-per-row table   it changes only the step to a level-3
+         (``level_cols``, 2 becomes 0)                box's second row pair, which no bench
+                                                      case catches
+  tile   the root clock gate's enable stuck at 1      it costs power only, and the idle
+                                                      root-gate check of the macro-enable
+                                                      harness, which sign-off does not run,
+                                                      catches it
+  =====  ===========================================  ==========================================

@@ -57,15 +57,15 @@ read before and after the SDC) then ran again as E2, which replaced E1's
 files in the build folder. Sign-off has not run on E2. The flow's own figures
 for it, one OpenROAD session a corner with its SPEF:
 
-============================  ==========  ==========
-figure                        R6          E2
-============================  ==========  ==========
-setup WNS, SS (ps)            +4.85       +4.62
-hold WNS, FF / SS (ps)        +2.61 / +24.6  +6.88 / +27.7
-max slew, SS / FF (ps)        334.4 / 348.6  286.9 / 294.9
-port register offset, SS      61.0        21.0
-hold buffers                  none        63
-============================  ==========  ==========
+============================  ==============  ==============
+figure                        R6              E2
+============================  ==============  ==============
+setup WNS, SS (ps)            +4.85           +4.62
+hold WNS, FF / SS (ps)        +2.61 / +24.6   +6.88 / +27.7
+max slew, SS / FF (ps)        334.4 / 348.6   286.9 / 294.9
+port register offset, SS      61.0            21.0
+hold buffers                  none            63
+============================  ==============  ==============
 
 E2 took 61 minutes on 4 threads, 47 of them in the detailed router (349
 violations to 0). The tile's views for the top still come from R6; they must

@@ -40,13 +40,15 @@ LVS, IR and power among them:
    figures: setup_slack_ns=0.004852 hold_slack_ns=0.002609 power_mw=7.0244
             cell_area_um2=4649.2 wire_length_um=1.5402e+05
 
-The unread inputs are the four fraction bits of each edge's start value,
-which the tile drops by design; they are now listed under ``[[allow]]``. The
-slew misses are the 103 loads of one buffer (``place2324``, BUFx10) that the
-repair at global-route parasitics did not split. The chains end on the scan
-flops' outputs with no buffer before ``scan_out``. ``wake_q`` and one more
-register outside every clock gate sit on a branch 61 ps later than the mean.
-These three are left to an ECO on the routed database.
+The unread inputs are the four fraction bits of each edge's start value, which
+the tile drops by design; they are now listed under ``[[allow]]``. The RTL
+after freeze no longer broadcasts them (``bc_box`` of 400 bits, commit
+41cc630), and the allow entries went with it. The slew misses are the 103
+loads of one buffer (``place2324``, BUFx10) that the repair at global-route
+parasitics did not split. The chains end on the scan flops' outputs with no
+buffer before ``scan_out``. ``wake_q`` and one more register outside every
+clock gate sit on a branch 61 ps later than the mean. These three are left to
+an ECO on the routed database.
 
 =================  ==========  ==========  =========
 figure             placed R5   tree R5     routed R6
@@ -61,4 +63,5 @@ The routed figures are sign-off's (S1) apart from utilization, which is
 ``make tile-utilization`` (cells with taps over the core less the keep-out).
 It is 2.4 points short of the 58% that sized the outline, because the routed
 cells take 4,649 um2 against the 4,885 um2 that the outline was sized for. A
-tile of about 91.7 um square would have met it.
+tile of about 91.7 um square would have met it. The 90.72 um outline of
+commit 4fe7a7d mends it, and R12 reaches 58.1% after its ECO (tile_route_04).

@@ -1,5 +1,5 @@
 Tile runs R7 to R10: the outline at 58% and a hold margin at the spine inputs
-==========================================================================
+=============================================================================
 
 R6 routed at 55.6% of the core less the keep-out in a 93.96 um square, and
 the outline goal of 8,500 um2 came with the freeze. We also wanted hold

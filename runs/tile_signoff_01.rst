@@ -37,7 +37,8 @@ run time (S4)               26.5 min
 
 The tile's own checks that sign-off does not make are unchanged by these runs:
 its routed utilization after the keep-out is 55.6% against 58% (pending row
-``tile_utilization``).
+``tile_utilization``). The 90.72 um outline of commit 4fe7a7d mends it, R12
+reaches 58.1% after its ECO, and the row is gone (tile_route_04).
 
 S5: the tile built again
 ------------------------

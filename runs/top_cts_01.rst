@@ -1,5 +1,5 @@
 Top clock tree: tiles' insertion, SRAMs and aclk
-===============================================
+================================================
 
 These runs build the top's clock tree on the routed tile's views (R6). The
 top RTL now registers each bank's MBIST word reduction beside the bank, and

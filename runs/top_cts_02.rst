@@ -31,10 +31,10 @@ a       A brace in a regular expression stopped the hook.               pattern 
 b       ``yCenter`` is not a method of an instance's box.               centre from ``yMin`` and ``yMax``
 c       Trial on TC1's placement: tile chains of BUFx12f every 50 um    BUFx16f every 65 um, first stage at the
         reached the farthest tile at 325.8 ps.                          port
-d       Tile delay stages sized from one measurement overshot by up    delay stages added in rounds, measured
-        to 353 ps (the port's load changed as the register delay went  again after each round
-        in); register files hung straight on a leaf net were clocked
-        up to 172 ps late, and that net's registers with them.         SRAMs behind a buffer at the net's sink
+d       Tile delay stages sized from one measurement overshot by up to  delay stages added in rounds, measured
+        353 ps (the port's load changed as the register delay went      again after each round; SRAMs behind a
+        in); register files hung straight on a leaf net were clocked    buffer at the net's sink
+        up to 172 ps late, and that net's registers with them.
 e       Setup repair swapped 29 of the tree's buffers to SLVT, because  tree cells kept out of setup repair
         input ports count from a register's clock pin; the swapped
         branch moved against the rest by 91 ps at the fast corner.
@@ -44,20 +44,19 @@ g       The aclk chain and the SRAM delay stages were RVT: aclk's       all dela
         registers came out 75 ps ahead of clk's at the fast corner.
 h       32 pins over the 320 ps slew limit after the stage (up to       ``repair_design`` before timing repair
         428 ps on a payload gate's enable).
-======  ==============================================================  =========================================
-i       Freeing the delay cells for hold repair (401 of them) left hold   delay cells barred; SRAMs clocked 40 ps
-        at -110 ps on ``rst_n`` and put chains of HB4xp67 on ``box_data``  before the mean; a second detailed
-        inputs (about 35 ps each at the fast corner, 140 to 190 ps at      placement with a larger reach where the
-        the slow one): setup -159.0 ps, TNS -18.3 ns. The same stage       first one fails
-        with plain buffers (on 4 threads) fixed every hold miss with
-        5,962 buffers, but detailed placement then failed on 330 of
-        them.
-j       With plain buffers, hold repair fixed every miss (6,414          delay cells freed again for hold repair
-        buffers, WNS +7.6 ps); 257 cells went far from their pins, setup
-        fell to -360.8 ps on ``box_data``, and global routing did not
-        converge: 2,472 gcells over capacity after 15 extra iterations,
-        all of them in the control column at x 0 to 50 um, y 75 to
-        175 um, around the box input pins.
+i       Freeing the delay cells for hold repair (401 of them) left      delay cells barred; SRAMs clocked 40 ps
+        hold at -110 ps on ``rst_n`` and put chains of HB4xp67 on       before the mean; a second detailed
+        ``box_data`` inputs (about 35 ps each at the fast corner, 140   placement with a larger reach where the
+        to 190 ps at the slow one): setup -159.0 ps, TNS -18.3 ns. The  first one fails
+        same stage with plain buffers (on 4 threads) fixed every hold
+        miss with 5,962 buffers, but detailed placement then failed on
+        330 of them.
+j       With plain buffers, hold repair fixed every miss (6,414         delay cells freed again for hold repair
+        buffers, WNS +7.6 ps); 257 cells went far from their pins,
+        setup fell to -360.8 ps on ``box_data``, and global routing
+        did not converge: 2,472 gcells over capacity after 15 extra
+        iterations, all of them in the control column at x 0 to 50 um,
+        y 75 to 175 um, around the box input pins.
 ======  ==============================================================  =========================================
 
 The tree of the run that went on (TC2, the committed hook, 6 threads,
@@ -154,3 +153,13 @@ and hold -92.5 ps. The worst setup paths run from the box record's
 registers through the intake's logic into the intake register files' write
 data: the launching branch is clocked at 832.5 ps and the register file at
 630.3 ps, against the 40 ps that the file's earlier clock was meant to take.
+TC5, whose west intake channel is 12 um wide (commit 15d3958), ended its
+global route with no overflow, and these paths no longer led (top_route_01).
+
+Open points
+-----------
+
+- The top's global route is still the project's own session, because ORFS's
+  stage stops on congestion. Every top run on the RTL after freeze (TN1 to
+  TN5) left 2 gcell-tracks over capacity at global route, and none has been
+  taken to detailed routing.

@@ -37,7 +37,7 @@ grid on M8 and M9 (1.6 um straps)            VDD        VSS
 ==========================================  =========  =========
 as committed, built again (control)          2.089 %    1.941 %
 one strap each 25/3 um, from x and y = 25    1.25 %     1.49 %
-one strap each 5 um, from 25                 not run: the edge straps were dropped
+one strap each 5 um, from 25                 not run    not run
 one strap each 25/3 um, from the edges       1.24 %     1.42 %
 ==========================================  =========  =========
 
@@ -188,7 +188,9 @@ so TE6 has no result. All seven are the base route's short at
 ``scan_out[9]``, counted now as a short, a cut short and five end-of-line
 keep-outs on M4, V4 and M5 at (11.05, 299.96) um. The port sat on the end of
 an M5 VSS strap (x 11.040 to 11.160 um, up to 299.993 um; the pin 11.040 to
-11.064 um), which TC6's pin placement hook did not keep pins from.
+11.064 um), which TC6's pin placement hook did not keep pins from. Commit
+8e5bdde mends the hook, which now closes an edge's stretch to pins wherever a
+supply strap comes within 2 um of that edge.
 
 From TE7 on, the ECO moves a port that lies within 0.1 um of a supply shape on
 its layer to the nearest track that keeps 0.2 um from every supply shape and
@@ -273,7 +275,10 @@ registers (-13.0 ps, 40 endpoints). The last two lie behind the ECO's hold
 delay cells, which the session placed with setup to spare by its own reading
 of the flow's parasitics; sign-off's extraction reads those paths slower.
 Dispatch's edge multiplication and ``box_valid`` into ``used_q``, which
-missed by up to 94.5 ps in TS2, meet.
+missed by up to 94.5 ps in TS2, meet. The RTL after freeze removes the first
+two groups, because it registers the update inputs on the ungated clock before
+the gate enables and starts MBIST from registers only (commits 41cc630 and
+e9a5226), but no top on that RTL has been routed yet.
 
 Own checks on TE7: scan shift 16 of 16 chains (53,853 scan flops, after the
 Verilator object folder of the TC5 run was removed: its first attempt failed
@@ -300,3 +305,36 @@ aclk port delays count from the ideal edge (``signoff/pending``).
 With the pending list of this record, ``signoff run --only
 electrical,slack,clocks,routing,ir,lvs`` on TE7 reads routing, IR and LVS as
 PASS and electrical, slack and clocks as OPEN, each miss under its row.
+
+Open points
+-----------
+
+- Setup misses in TS3 behind the ECO's hold delay cells, by 44.7 ps from
+  ``u_mbist.active`` into the banks' write data and by 13.0 ps from
+  ``upd_data`` into the pin registers. The session placed those cells by the
+  flow's parasitics, which read these paths faster than sign-off's
+  extraction.
+- Two leaf buffers of dispatch's stage clock
+  (``u_dispatch.g_edge[0].u_edge.stage_clk``) see 326 to 344 ps of slew at
+  their inputs, and one leaf takes 140 ps of delay at the slow corner. The ECO
+  holds the clock nets, so neither is repaired. Hold still misses at the
+  stage registers behind them (-3.4 ps at four endpoints at the fast corner)
+  and at one AXI read-data register (-3.0 ps at the slow corner).
+- One broadcast payload register's clock pin
+  (``u_broadcast.g_column[3].payload_q[237]``) sees 102.3 ps of clock slew at
+  the typical corner, against 60 ps. It has not been looked into.
+- Flat timing on TE7 reads hold 7.7 ps short from the broadcast payload into
+  a north tile's box queue, which sign-off meets through the tile's timing
+  view. The ECO's hold margin of 10 ps at the tile pins does not cover the
+  14.6 ps by which the view reads those pins better than the flat netlist.
+  The tile keeps 15 ps of hold margin at its spine inputs from R7 on
+  (tile_route_02), which no flat timing run has checked yet.
+- TE7 is not what a fresh build gives. It started from TC6, routed with the
+  former grid, and built the new grid on it, whereas a fresh ``make`` builds
+  that grid at the floorplan. Only M8 and M9 differ, and no signal, cell or
+  route uses them. TE7 also started with three pins on the stage's reroute
+  list from TE3 to TE5, which a fresh build does not have (since commit
+  83152da the stage empties that list at each start).
+- The cause of the DRT-1231 stops in TE3 to TE5, a kept wire whose pin lost
+  its access point beside a changed cell, is the likely one but has not been
+  confirmed.

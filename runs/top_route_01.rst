@@ -15,7 +15,9 @@ The tree-stage view puts the tile's insertion at 376.3 ps (midway between
 329.6 and 423.1 ps on the rising edge), 31.4 ps over the routed tile's
 344.9 ps. The top's tree times the tile pins against that figure, so in TC3
 the tiles' registers run about 31 ps ahead of the top's, against the views
-that sign-off reads. The tree hook was TC2's.
+that sign-off reads. The tree hook was TC2's. From TC4 on (commit 027c4eb)
+the top is built on the views of a routed tile, apart from the tree trials of
+top_cts_03.
 
 .. code-block:: text
 
@@ -137,14 +139,15 @@ setup TNS at global route   -50.3 ns         -8.6 ns
 hold at global route        -41.2 ps         -42.9 ps
 ==========================  ===============  ===============
 
-The box record paths into the intake no longer lead. At global route the
-worst setup paths are inside dispatch (``hold_rows`` into ``stage_corner`` of
-edges 0 and 5, down to -109.1 ps), ``upd_valid`` into the MBIST control
-gate's enable (-104.4 ps), dispatch's ``order_mask`` into the payload gate
-(-100.7 ps) and ``box_valid`` into the box input's ``used_q`` (-99.0 ps).
-Hold repair at the tree needed 1,611 buffers for 5,713 endpoints, and two
-nets were left over the slew limit (up to 470 ps on ``wire18306/A``). The
-floorplan and pin checks (``make top-check-floorplan`` and its bad case)
+The box record paths into the intake no longer lead, and no later run has had
+them among its worst paths (commit 15d3958 widened the channel). At global
+route the worst setup paths are inside dispatch (``hold_rows`` into
+``stage_corner`` of edges 0 and 5, down to -109.1 ps), ``upd_valid`` into the
+MBIST control gate's enable (-104.4 ps), dispatch's ``order_mask`` into the
+payload gate (-100.7 ps) and ``box_valid`` into the box input's ``used_q``
+(-99.0 ps). Hold repair at the tree needed 1,611 buffers for 5,713 endpoints,
+and two nets were left over the slew limit (up to 470 ps on ``wire18306/A``).
+The floorplan and pin checks (``make top-check-floorplan`` and its bad case)
 pass on TC5's placement. TC5 has not been routed in detail.
 
 Stage times
@@ -159,3 +162,15 @@ placement    705 s      536 s      452 s
 tree         459 s      525 s      606 s
 global rt.   285 s      343 s      257 s
 ===========  =========  =========  =========
+
+Open points
+-----------
+
+- The gated branches of TC3's tree differ by about -48 to +58 ps at the slow
+  corner and -28 to +32 ps at the fast one, and global routing moves some of
+  them further (the box gate's branch to +72 ps at the slow corner). Hold
+  repair then puts delay cells on the box inputs and the intake write data
+  that their setup cannot spare. Since TN4 (commit 14f8cbf) the tree hook
+  balances leaf gates against the registers' mean, but in TN5 the box
+  register's branch still sits 119 ps before the input's reference, and the
+  worst box data path carries three hold delay cells (top_route_05).

@@ -48,7 +48,10 @@ between box input pins and the grid's M6 straps, which run to the edge:
 The pin placer put pins on free M6 tracks 0.001 to 0.063 um from a strap,
 which no rerouting can move. TC3's record blamed its own tail on the width of
 the west intake channel; its last violations included this kind too
-(``box_data[340]`` against VSS on M6 at x 0).
+(``box_data[340]`` against VSS on M6 at x 0). Both causes are mended in the
+TC6 floorplan (commit 805ab93), which keeps pins off the straps and extends
+each bank's half-density channel from tile edge to tile edge. TC6 routed in
+1 h 23 min on 5 threads with one short left (top_route_03).
 
 Final stage
 -----------
@@ -158,7 +161,7 @@ IR drop, 1.25 x full load  unit VDD 2.14%, VSS 2.15%; top's own 2.08% and  pass,
                                                                            over
 clock skew, slow corner    top registers 626.5 to 755.5 ps, tile pins      figures
                            349.1 to 388.5 ps, aclk skew 4.2 ps
-flat timing                func setup -129.6 ps slow, hold -35.5 ps     fail
+flat timing                func setup -129.6 ps slow, hold -35.5 ps        fail
 =========================  ==============================================  ======
 
 Flat timing read both levels' final netlists and SPEF, each tile copy by

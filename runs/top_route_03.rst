@@ -32,7 +32,9 @@ still crowd in after placement, and they cleared by the 10th. The one that
 stayed is a short on M5 at (11.05, 299.9) um between VSS and the net from
 ``u_control.response_data[1]`` to ``scan_out[9]``, where the wire meets the
 port at the north edge beside the end of a VSS strap. No pin stands beside a
-strap any more.
+strap any more. The ECO of TE7 moves that port off the strap (top_eco_01), and
+since commit 8e5bdde the pin placement hook also closes an edge's stretch to
+pins where a supply strap ends within 2 um of that edge.
 
 Sign-off TS2
 ------------
@@ -84,12 +86,16 @@ nothing to compare. The other 20 checks passed, among them equivalence, rtl,
 structure and gatesim (MBIST on the final netlist).
 
 Against TS1 on TC5, the floorplan fixes removed every DRC, routing and LVS
-miss at the pins, and the port registers' skew now passes. Setup moved to
-the inputs into clock-gate enables (-104.2 ps against -89.5 ps, but 95
-endpoints and 2.9 ns in all against 250 and 4.5 ns), and hold to the AXI read
-data and the update inputs (-47.4 ps at the slow corner). Two clock pins
-(``u_update_path.spine_data[71]`` and one more) see 179 ps of clock slew at
-the typical corner, against 60 ps; the cause has not been looked into. The
-IR drop at the control column's west edge is somewhat higher than in TS1.
+miss at the pins, and the port registers' skew now passes. Setup moved to the
+inputs into clock-gate enables (-104.2 ps against -89.5 ps, but 95 endpoints
+and 2.9 ns in all against 250 and 4.5 ns), and hold to the AXI read data and
+the update inputs (-47.4 ps at the slow corner). The RTL after freeze
+registers every input but ``scan_en`` and ``test_mode`` on the ungated clock
+before it reaches a gate enable or the MBIST start (commits 41cc630 and
+e9a5226), and has been taken through global route only (TN5 in top_route_05).
+Two clock pins (``u_update_path.spine_data[71]`` and one more) see 179 ps of
+clock slew at the typical corner, against 60 ps; the cause has not been looked
+into. The IR drop at the control column's west edge is somewhat higher than in
+TS1.
 
 .. image:: top_routed_tc6.png
