@@ -329,6 +329,90 @@ proc opu_delay_clock_gates {block cell step margin window} {
 opu_delay_clock_gates $block BUFx4_ASAP7_75t_L 27 10 [expr {0.05 * 888.89}]
 opu_report "after later clocks for clock gates"
 
+# Clock pins with slow edges
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner. At
+# TN5's global route 76 pins were over it: MBIST registers beside the macros
+# on leaves of the MBIST gate's tree up to 120 um long (175 ps), the intake
+# register files behind a BUFx4 delay stage (86 ps), and gates and registers
+# at the ends of long branch wires. A BUFx12f at the centre of each group of
+# such pins on a net takes their wire and load off the net's driver. The slew
+# is read at the slow corner, where it is as high as at the typical one where
+# the wire sets it and up to 1.5 times as high where the driver does.
+proc opu_is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isOutputSignal]} { return 0 }
+  if {[string match fake* [$master getName]]} { return 1 }
+  if {[$master isBlock]} { return 0 }
+  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
+}
+proc opu_clock_slew_buffers {block cell limit reach} {
+  set count 0
+  set pins 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![opu_is_clock_sink $iterm]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend slow [list $x $y $iterm $slew]
+      }
+    }
+    if {![llength $slow]} continue
+    # groups along x, each within the reach of its first pin
+    set groups {}
+    set group {}
+    foreach entry [lsort -integer -index 0 $slow] {
+      if {[llength $group] && [opu_apart [lrange [lindex $group 0] 0 1] [lrange $entry 0 1]] > $reach} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      set iterms {}
+      set worst 0
+      foreach entry $group {
+        lassign $entry x y iterm slew
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend iterms $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+      set n [llength $group]
+      set name eco_clock_slew_$count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set buffered [odb::dbNet_create $block ${name}_net]
+      $buffered setSigType CLOCK
+      $buffer setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      incr count
+      incr pins $n
+      utl::info FLW 981 "$name on [$net getName]: $n clock pins, up to [format %.1f $worst] ps at the slow corner."
+    }
+  }
+  utl::info FLW 982 "$count clock buffers for $pins clock pins over [format %.0f $limit] ps."
+}
+opu_clock_slew_buffers $block BUFx12f_ASAP7_75t_L 55 [ord::microns_to_dbu 15]
+opu_report "after clock slew buffers"
+
 # The clock trees' nets and buffers stay as they are: their arrivals were
 # balanced against the tiles' views, and a resized buffer would move a whole
 # branch. The clock gates are held only during setup repair: slew repair stops
