@@ -119,6 +119,8 @@ TN5     window     R12 ECO      global rt.  -97.0      -6,485     -21.9      not
 TN6     window     R12 ECO      placed      +0.4       0          -45.3      not kept     not kept    top_route_06
 TN6     window     R12 ECO      tree        -25.8      -26        -131.2     not kept     not kept    top_route_06
 TN6     window     R12 ECO      global rt.  -245.1     -32,045    -119.4     not kept     not kept    top_route_06
+TN7     window     R12 ECO      tree        -79.4      -2,638     -20.5      not kept     not kept    top_route_06
+TN7     window     R12 ECO      global rt.  -97.0      -6,485     -21.9      not kept     not kept    top_route_06
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -167,4 +169,5 @@ private-chain tree, TKA and TKC the second spine trunk (top_cts_03). Global
 routing left 2 gcell-tracks over capacity in each of these runs, and none
 but TN5 was taken to detailed routing. TN6 is TN5 with hold repair moved from
 the tree stage to global route, built from synthesis on 8 threads; its tree
-row has no hold repair behind it (top_route_06).
+row has no hold repair behind it (top_route_06). TN7 is TN6's placement with
+hold repair in the tree stage again and aclk balanced at both corners.

@@ -1,12 +1,12 @@
-Top run TN6: hold repair moved to global route, and TN5's detailed route
-========================================================================
+Top runs TN6 and TN7: hold repair at global route, aclk against clk at both corners
+===================================================================================
 
 TN6 tried one change against TN5: hold repair taken out of the tree stage
 and made at global route, where the clock nets have routes. It was built
 from synthesis on 8 threads (``OPU_TOP_CORES`` is now 8; TN5 used 4), on the
 same RTL and tile views as TN5. It was not adopted, and the tree and
 global-route hooks are back at TN5's version. The scripts of the trial are
-not in the repository. This record also keeps TN5's detailed route and the
+not in the repository. TN7 then changed the ``aclk`` stages (below). This record also keeps TN5's detailed route and the
 ECO stage's new clock slew step.
 
 Cause that TN6 addressed
@@ -89,6 +89,43 @@ the crossing between the two clocks needs an ``aclk`` tree that scales like
 ``clk``'s (delay from wire, spaced stages, rather than a chain of buffers
 at the port), before hold repair can be made on either stage's view. That
 is not done.
+
+TN7: aclk balanced at both corners
+----------------------------------
+
+TN7 runs again from TN6's placement with hold repair back in the tree stage
+and one change in the tree hook: ``aclk``'s delay stages are now of two
+kinds, BUFx2 buffers at the port (gate delay) and BUFx12f stages that each
+drive 40 um of wire into the die and back, and each round solves for the
+mix that closes the gap to ``clk``'s mean at both corners. Where no mix can
+(the gap's ratio between the corners lies outside both kinds'), one kind
+centres the two gaps. The hook's own lines::
+
+  opu_top: aclk stage at the port 27.3 / 15.1 ps, wire stage 49.9 / 28.2 ps (slow / fast)
+  opu_top: aclk round 5, 1 wire and 0 port stages, clk less aclk -2.1 / 15.0 ps
+  opu_top: clk mean arrival 716.5 / 460.2 ps, aclk 718.6 / 445.2 ps after 20 delay buffers
+
+Even with 40 um of wire a stage scales by 1.77 between the corners against
+1.81 for a buffer at the port, so the solver used only the wire kind. Two
+trials of the hook came first: BUFx4 stages 50 um apart scaled as buffers at
+the port did (24.2 / 14.1 ps against 27.3 / 15.1 ps), and BUFx12f stages with
+a six-round limit stopped 23.1 / 27.7 ps short (34.0 / 30.4 ps at global
+route). TN7 is the third. Mean arrival of ``aclk``'s registers less
+``clk``'s, at global route:
+
+======  ==========  ==========  ===========================================
+run     slow        fast        aclk stages
+======  ==========  ==========  ===========================================
+TN5     +47.8 ps    -34.7 ps    buffers at the port (4 threads)
+TN6     +51.7 ps    -30.1 ps    31 buffers at the port
+TN7     -2.2 ps     -12.6 ps    20 stages of both kinds
+======  ==========  ==========  ===========================================
+
+The worst hold path across the crossing (``response_data`` into
+``s_axi_rdata``) went from -9.2 ps (TN5) to -6.3 ps, with one endpoint
+under zero. Setup, TNS and hold at global route are TN5's to the tenth of a
+ps (-97.0 ps, -6.5 ns, -21.9 ps): the box inputs and ``upd_data`` lead, and
+their branches are unchanged. The hook is adopted.
 
 ECO: clock pins with slow edges
 -------------------------------

@@ -481,38 +481,105 @@ dict for {name item} $items {
 # (an RVT chain on aclk left its registers 75 ps ahead of clk's at the fast
 # corner in a trial of this hook).
 # aclk comes from its own port with few registers, so its tree is far shorter
-# than clk's. Buffers at the aclk port bring its registers' mean arrival to
-# clk's at the slow corner, so that the crossings see no skew.
+# than clk's, and delay stages at the aclk port make up the difference. A
+# chain of buffers at one place scales more between the corners than clk's
+# tree, part of whose delay is wire: in TN6, with 31 buffers at the port,
+# aclk's registers sat 26 ps after clk's at the slow corner and 43 ps before
+# them at the fast one, and hold repair then put delay cells on the crossings
+# that cost them setup. Two kinds of stage are mixed here so that the means
+# meet at both corners: buffers at the port, and BUFx12f stages that each drive
+# 40 um of wire, into the die from the port and back.
 set aclk_port [$block findBTerm aclk]
 lassign [[lindex [$aclk_port getBPins] 0] getBBox] pin_box
-set port_location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
-proc opu_aclk_stage {port location stage} {
-  set net [$port getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lappend loads $iterm
-  }
-  opu_buffer_loads $net $loads BUFx2_ASAP7_75t_L aclk_delay_$stage $location
+set ::opu_port_location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+lassign $::opu_port_location port_x port_y
+# the point 40 um inside the die from the port, across its edge
+set die_box [$block getDieArea]
+set depth 40.0
+set far_x $port_x
+set far_y $port_y
+if {[$pin_box yCenter] >= [$die_box yMax] - [ord::microns_to_dbu 2.0]} {
+  set far_y [expr {$port_y - $depth}]
+} elseif {[$pin_box yCenter] <= [$die_box yMin] + [ord::microns_to_dbu 2.0]} {
+  set far_y [expr {$port_y + $depth}]
+} elseif {[$pin_box xCenter] <= [$die_box xMin] + [ord::microns_to_dbu 2.0]} {
+  set far_x [expr {$port_x + $depth}]
+} else {
+  set far_x [expr {$port_x - $depth}]
 }
-# The first buffer drives the whole aclk tree and the later ones a buffer
-# each, so the stage delay is measured again after each round, and each
-# round makes up only part of the difference, so as not to overshoot.
+set ::opu_far_location [list $far_x $far_y]
+puts [format "opu_top: aclk port at (%.1f, %.1f) um, wire stages reach (%.1f, %.1f) um" $port_x $port_y $far_x $far_y]
+set ::opu_aclk_first_far 0
+proc opu_aclk_stage {port stage kind} {
+  set net [$port getNet]
+  set loads [$net getITerms]
+  # a wire stage sits at the other end of the 40 um from the stage it drives
+  if {$kind eq "wire"} {
+    set far [expr {!$::opu_aclk_first_far}]
+    set master BUFx12f_ASAP7_75t_L
+  } else {
+    set far $::opu_aclk_first_far
+    set master BUFx2_ASAP7_75t_L
+  }
+  set ::opu_aclk_first_far $far
+  opu_buffer_loads $net $loads $master aclk_delay_$stage [expr {$far ? $::opu_far_location : $::opu_port_location}]
+}
+proc opu_aclk_gap {} {
+  estimate_parasitics -placement
+  return [list [expr {$::opu_clk_mean_slow - [mean_clock_arrival aclk slow]}] \
+    [expr {$::opu_clk_mean_fast - [mean_clock_arrival aclk fast]}]]
+}
+set ::opu_clk_mean_slow $clk_mean
+set ::opu_clk_mean_fast [mean_clock_arrival clk fast]
 set stages 0
-set before [mean_clock_arrival aclk slow]
-set step 25.0
-for {set round 0} {$round < 6 && $before < $clk_mean - 10} {incr round} {
-  set count [expr {max(1, min(int(0.7 * ($clk_mean - $before) / $step), 40))}]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    opu_aclk_stage $aclk_port $port_location $stages
+# one stage of each kind, measured
+set gap [opu_aclk_gap]
+set step {}
+foreach kind {stack wire} {
+  opu_aclk_stage $aclk_port $stages $kind
+  incr stages
+  set after [opu_aclk_gap]
+  dict set step $kind [list [expr {[lindex $gap 0] - [lindex $after 0]}] [expr {[lindex $gap 1] - [lindex $after 1]}]]
+  set gap $after
+}
+lassign [dict get $step stack] stack_slow stack_fast
+lassign [dict get $step wire] wire_slow wire_fast
+puts [format "opu_top: aclk stage at the port %.1f / %.1f ps, wire stage %.1f / %.1f ps (slow / fast)" \
+  $stack_slow $stack_fast $wire_slow $wire_fast]
+# Each round solves for the counts of both kinds that close both gaps, makes
+# up most of them, and measures again, because each stage also loads the one
+# before it.
+for {set round 0} {$round < 10 && $stages < 90 && max(abs([lindex $gap 0]), abs([lindex $gap 1])) > 8} {incr round} {
+  lassign $gap slow fast
+  set det [expr {$stack_slow * $wire_fast - $wire_slow * $stack_fast}]
+  set stack [expr {($slow * $wire_fast - $wire_slow * $fast) / $det}]
+  set wire [expr {($stack_slow * $fast - $slow * $stack_fast) / $det}]
+  # Where no mix closes both gaps, one kind centres them: the count that
+  # leaves the slow corner's gap as far below zero as the fast one's is above.
+  if {$stack < 0} {
+    set stack 0
+    set wire [expr {($slow + $fast) / ($wire_slow + $wire_fast)}]
+  } elseif {$wire < 0} {
+    set wire 0
+    set stack [expr {($slow + $fast) / ($stack_slow + $stack_fast)}]
+  }
+  set stack [expr {int(round(0.7 * $stack))}]
+  set wire [expr {int(round(0.7 * $wire))}]
+  if {$stack + $wire == 0} break
+  for {set i 0} {$i < $wire} {incr i} {
+    opu_aclk_stage $aclk_port $stages wire
     incr stages
   }
-  estimate_parasitics -placement
-  set after [mean_clock_arrival aclk slow]
-  set step [expr {max(($after - $before) / $count, 3.0)}]
-  set before $after
+  for {set i 0} {$i < $stack} {incr i} {
+    opu_aclk_stage $aclk_port $stages stack
+    incr stages
+  }
+  set gap [opu_aclk_gap]
+  puts [format "opu_top: aclk round %d, %d wire and %d port stages, clk less aclk %.1f / %.1f ps" \
+    $round $wire $stack {*}$gap]
 }
-puts [format "opu_top: clk mean arrival %.1f ps, aclk %.1f ps after %d delay buffers" \
-  $clk_mean [mean_clock_arrival aclk slow] $stages]
+puts [format "opu_top: clk mean arrival %.1f / %.1f ps, aclk %.1f / %.1f ps after %d delay buffers" \
+  $clk_mean $::opu_clk_mean_fast [mean_clock_arrival aclk slow] [mean_clock_arrival aclk fast] $stages]
 detailed_placement
 
 # port budgets against the built tree, then setup and hold repair
