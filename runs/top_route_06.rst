@@ -151,9 +151,29 @@ a net (within 15 um of the group's first pin) a BUFx12f at its centre
 database it placed 37 buffers for 83 pins. It has not yet run on a routed
 database.
 
-TN5 detailed route
-------------------
+TN5 detailed route and ECO
+--------------------------
 
-TN5 went on to detailed routing on 4 threads. Its first iteration left
-about 12,000 violations after 71 minutes, and its second still had 14,183
-at half way after 44 minutes more.
+TN5 routed clean on 4 threads in 4 h 11 min of detailed routing (the stage
+took 15,774 s). Violations after each iteration:
+
+=========  =======  =====  =====  ===  ===  ===  ===  =====================
+iteration  0        1      2      3    4    5    6    7 to 11
+=========  =======  =====  =====  ===  ===  ===  ===  =====================
+left       20,382   2,870  2,503  471  252  128  110  75, 29, 24, 24, 0
+=========  =======  =====  =====  ===  ===  ===  ===  =====================
+
+The ECO stage then read the routed top at the flow's extracted parasitics::
+
+  [INFO FLW-0960] routed: setup -105.3 ps (TNS -4774.6 ps), hold -30.8 ps
+  [INFO FLW-0972] 498 hold buffers on paths that miss setup made plain buffers.
+  [INFO FLW-0960] after plain buffers for hold buffers on setup misses: setup -34.1 ps (TNS -419.6 ps), hold -35.6 ps
+  [INFO FLW-0982] 36 clock buffers for 72 clock pins over 55 ps.
+  [INFO FLW-0960] after clock slew buffers: setup -34.1 ps (TNS -433.7 ps), hold -56.0 ps
+
+Swapping the hold buffers on setup misses for plain ones took the box input
+class from -105.3 to about -34 ps, as expected from the global-route
+reading. The clock slew step found 72 pins over 55 ps at the slow corner on
+the routed database (83 at global route) and moved their arrivals enough to
+take hold from -35.6 to -56.0 ps, which the endpoint hold step after setup
+repair is there to mend.

@@ -8,16 +8,16 @@ front of the depth already in the hierarchical depth pyramid, and returns a
 (`opu_top`) that holds intake, dispatch, retire, the block update path,
 AXI4-Lite control, MBIST and all 16 SRAM macros.
 
-![placed top: control column on the west, eight banks in the spine, tiles above and below](runs/top_placed.png)
+![routed top TN5: control column on the west, eight banks in the spine, tiles above and below](runs/top_routed_tn5.png)
 
 The design is **not signed off** as a whole. The tile is signed off by T12,
 its full sign-off on the ECO of run R12 at the 90.72 um outline and on the
-current RTL, which ends in SIGNOFF PASS. The top's last full sign-off, TS3 on
-TE7 (the ECO of the routed TC6, frozen RTL), ends in SIGNOFF FAIL on setup
-(-108.6 ps over 119 endpoints), hold (-3.4 ps over 5 endpoints) and slew,
-and on the current RTL the top has reached global route only (TN5, setup
--97.0 ps over the box data inputs). `make signoff` has not yet been run from
-a clean checkout.
+current RTL, which ends in SIGNOFF PASS. On the current RTL the top is routed
+(run TN5, no violations left by detailed routing) and its ECO stage was
+still running when this revision was written; at the routed database's
+extracted parasitics it read setup -105.3 ps and hold -30.8 ps before
+repair. The top's last full sign-off, TS3 on TE7 (frozen RTL), ends in
+SIGNOFF FAIL. `make signoff` has not yet been run from a clean checkout.
 
 Open points are listed at the end of the run records in `runs/`, the
 limitations that concern chip integration under Known limitations in the
@@ -43,7 +43,7 @@ routed TC6.
 | box-to-predicate latency | at most 18 cycles | 16 | same, run `latency` |
 | random large boxes, bank operations per 1,000 cycles | recorded, no goal | 6,753 | same, run `workload` |
 | bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | `signoff --only mutants` |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 20, tile 28 / 19 | `signoff --only mutants`, CI rehearsal of commit b67d445 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
 | tile cells (synthesized) | about 26,000 | 25,633 | T12 `synth_cells` |
 | top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
@@ -116,7 +116,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 19 minutes, 7 of 7 passing, in a fresh clone of 7c0a773 (empty `build/` and HOME, beside sign-off and flat-timing runs), and 22 minutes on d9ed9f7 beside a 12-thread ECO run. The two commits that follow 7c0a773 change only documents, run records and the pending list |
+| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 7 of 7 passing in 51 minutes in a fresh clone of commit b67d445 with an empty `build/` and HOME, beside two top runs on 12 threads (19 minutes for commit 7c0a773, beside sign-off and flat-timing runs); the later commits change the top's tree hook, records and documents only |
 | `make bench` | design and bench checks of both levels |
 | `make mutants` | the same with mutants |
 | `make model` | the ordering models (outside CI, about eight minutes) |
