@@ -177,3 +177,29 @@ reading. The clock slew step found 72 pins over 55 ps at the slow corner on
 the routed database (83 at global route) and moved their arrivals enough to
 take hold from -35.6 to -56.0 ps, which the endpoint hold step after setup
 repair is there to mend.
+
+The ECO's setup repair (sizing and threshold-voltage swaps only, all 130 to
+134 violating endpoints, ``-repair_tns 100``) then printed its first line
+and nothing more for 72 minutes on one core, and was stopped. A second
+session on the same database with the clock slew step left out reached the
+same repair after 17 minutes and had not printed its first line 18 minutes
+later, so the new step is not the cause. TE7's whole ECO stage took 43
+minutes. The cause was not found, and TN5 has no ECO database and no
+sign-off run. TN7 (with the new ``aclk`` stages) was in its detailed route
+on 8 threads when this record was written: 2,617, 629 and 363 violations
+after its iterations 2 to 4, 2 h 9 min in.
+
+Open points
+-----------
+
+- The ECO's setup repair on TN5's routed database does not finish its first
+  pass (above). A smaller ``-repair_tns`` or a repair limited to the
+  violating endpoints' cones are the first things to try.
+- The box input registers spread by 27 ps at the fast corner within their
+  own branch, and the 5% derates on the reference's and the register's
+  clock paths (about 47 ps at the fast corner) come on top, so each box
+  input needs about two delay cells for hold, which its setup can only just
+  spare.
+- ``aclk`` is still 2 to 13 ps early against ``clk`` at global route, since a
+  stage of 40 um of wire scales between the corners almost as a buffer does.
+- The top's detailed route took 4 h 11 min on 4 threads.
