@@ -13,10 +13,10 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 The design is **not signed off** as a whole. The tile is signed off by T12,
 its full sign-off on the ECO of run R12 at the 90.72 um outline and on the
 current RTL, which ends in SIGNOFF PASS. On the current RTL the top is routed
-(run TN5, no violations left by detailed routing) and its ECO stage was
-still running when this revision was written; at the routed database's
-extracted parasitics it read setup -105.3 ps and hold -30.8 ps before
-repair. The top's last full sign-off, TS3 on TE7 (frozen RTL), ends in
+(run TN5, no violations left by detailed routing), but its ECO stage was
+stopped in a setup repair that did not finish its first pass, so it has no
+final database; at the routed database's extracted parasitics it read setup
+-105.3 ps and hold -30.8 ps before repair (`runs/top_route_06.rst`). The top's last full sign-off, TS3 on TE7 (frozen RTL), ends in
 SIGNOFF FAIL. `make signoff` has not yet been run from a clean checkout.
 
 Open points are listed at the end of the run records in `runs/`, the
