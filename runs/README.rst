@@ -167,7 +167,7 @@ and the views of R12's ECO database. TK0, TKA
 and TKC share one placement on the tile's tree-stage views: TK0 is the
 private-chain tree, TKA and TKC the second spine trunk (top_cts_03). Global
 routing left 2 gcell-tracks over capacity in each of these runs, and none
-but TN5 was taken to detailed routing. TN6 is TN5 with hold repair moved from
+but TN5 and TN7 were taken to detailed routing, both routing clean. TN6 is TN5 with hold repair moved from
 the tree stage to global route, built from synthesis on 8 threads; its tree
 row has no hold repair behind it (top_route_06). TN7 is TN6's placement with
 hold repair in the tree stage again and aclk balanced at both corners.

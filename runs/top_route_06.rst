@@ -185,9 +185,11 @@ session on the same database with the clock slew step left out reached the
 same repair after 17 minutes and had not printed its first line 18 minutes
 later, so the new step is not the cause. TE7's whole ECO stage took 43
 minutes. The cause was not found, and TN5 has no ECO database and no
-sign-off run. TN7 (with the new ``aclk`` stages) was in its detailed route
-on 8 threads when this record was written: 2,617, 629 and 363 violations
-after its iterations 2 to 4, 2 h 9 min in.
+sign-off run. TN7 (with the new ``aclk`` stages) routed clean on 8 threads in
+11 iterations and 2 h 17 min of detailed routing (2,617, 629 and 363
+violations after iterations 2 to 4; the stage took 8,576 s), and its final
+stage (extraction and GDS) took 407 s. Its ECO was not run, since it would
+meet the same setup repair.
 
 Open points
 -----------
@@ -202,4 +204,5 @@ Open points
   spare.
 - ``aclk`` is still 2 to 13 ps early against ``clk`` at global route, since a
   stage of 40 um of wire scales between the corners almost as a buffer does.
-- The top's detailed route took 4 h 11 min on 4 threads.
+- The top's detailed route took 4 h 11 min on 4 threads (TN5) and 2 h 17 min
+  on 8 (TN7).
