@@ -60,6 +60,15 @@ proc opu_report {label} {
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   utl::info FLW 960 "$label: setup [format %.1f $setup] ps (TNS [format %.1f $tns] ps), hold [format %.1f $hold] ps"
 }
+# A net whose pins change loses its extracted parasitics in the timer, which
+# then times it as a bare wire. Read again, the parasitics file gives such a
+# net its extracted wire back (a pin that it no longer has is passed over with
+# a warning), which the router keeps where the net's pins stay in place.
+proc opu_read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::base/6_final.spef
+  }
+}
 
 # connections and places before the edits
 remove_fillers
@@ -472,6 +481,133 @@ foreach port [get_ports scan_out*] {
 }
 
 
+# Macro clock trims
+# A macro's own clock buffers (those that serve no other sink) set its clock
+# against the registers that feed it and those it feeds. Where the worse of its
+# input and output setup slacks is under the margin, each such buffer, nearest
+# the macro first, takes the threshold-voltage flavour that gives the better
+# worse side, while the macro's clock pins stay within the slew limit at the
+# slow corner. The flavours share a footprint, so nothing moves. In TN7 the
+# intake register file of slice 7 was clocked about 90 ps before those of
+# slices 0 to 2, and its read enable missed setup by 4.4 ps after setup repair
+# with 13.2 ps to spare at its outputs.
+proc opu_vt_variants {master} {
+  set variants {}
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    foreach flavour {SL L R} {
+      if {[llength [get_lib_cells -quiet */${stem}${flavour}]]} {
+        lappend variants ${stem}${flavour}
+      }
+    }
+  }
+  return $variants
+}
+proc opu_macro_slacks {name clock_pins} {
+  set in 1e9
+  set out 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_full_name $pin] in $clock_pins} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e8} continue
+    if {[get_property $pin direction] eq "input"} {
+      set in [expr {min($in, $slack)}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set out [expr {min($out, $slack)}]
+    }
+  }
+  return [list $in $out]
+}
+proc opu_clock_slew_ok {clock_objects limit} {
+  foreach pin $clock_objects {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+proc opu_trim_macro_clocks {block margin limit} {
+  set swaps 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    # clock pins by the timer's names, and by the database's for the walk below
+    set clock_pins {}
+    set db_pins {}
+    set nets {}
+    set clock_objects {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_pins [get_full_name $pin]
+        lappend clock_objects $pin
+        lappend db_pins "$name/[[$iterm getMTerm] getName]"
+        lappend nets $net
+      }
+    }
+    if {![llength $clock_pins] || [llength [lsort -unique $nets]] != 1} continue
+    lassign [opu_macro_slacks $name $clock_pins] in out
+    if {min($in, $out) >= $margin || $in > 1e8 || $out > 1e8} continue
+    # the buffers that serve this macro alone, nearest first
+    set chain {}
+    set sinks $db_pins
+    set net [lindex $nets 0]
+    while {1} {
+      set driver ""
+      set alone 1
+      foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {$pin ni $sinks} {
+          set alone 0
+        }
+      }
+      if {!$alone || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      lappend chain $driver
+      set sinks [list "[$driver getName]/A"]
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+    set before [list $in $out]
+    set changed {}
+    foreach buffer $chain {
+      set current [[$buffer getMaster] getName]
+      set best $current
+      set worst [expr {min($in, $out)}]
+      set touch [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      foreach variant [opu_vt_variants $current] {
+        if {$variant eq $current} continue
+        replace_cell [get_cells [$buffer getName]] $variant
+        lassign [opu_macro_slacks $name $clock_pins] vin vout
+        if {min($vin, $vout) > $worst + 0.5 && [opu_clock_slew_ok $clock_objects $limit]} {
+          set best $variant
+          set worst [expr {min($vin, $vout)}]
+        }
+      }
+      if {[[$buffer getMaster] getName] ne $best} {
+        replace_cell [get_cells [$buffer getName]] $best
+      }
+      $buffer setDoNotTouch $touch
+      lassign [opu_macro_slacks $name $clock_pins] in out
+      if {$best ne $current} {
+        lappend changed "[$buffer getName] $current -> $best"
+        incr swaps
+      }
+      if {min($in, $out) >= $margin} break
+    }
+    utl::info FLW 984 "$name clock trim: input/output setup [format %.1f [lindex $before 0]]/[format %.1f [lindex $before 1]] -> [format %.1f $in]/[format %.1f $out] ps over [llength $chain] buffers of its own[expr {[llength $changed] ? ": [join $changed {, }]" : ""}]."
+  }
+  utl::info FLW 985 "$swaps clock buffers of macros set to another threshold voltage."
+}
+# the nets cut by the steps above get their wire back before setup is judged
+opu_read_parasitics
+opu_report "after slew repair and port buffers, parasitics read again"
+opu_trim_macro_clocks $block $::env(SETUP_SLACK_MARGIN) 55
+opu_report "after macro clock trims"
+
 foreach inst $clock_gates {
   $inst setDoNotTouch 1
 }
@@ -490,12 +626,108 @@ foreach inst $clock_gates {
 # TE3 it left misses down to -32.3 ps at the update path's pin registers, whose
 # input nets also feed the MBIST controller, and its buffers took setup's total
 # negative slack from -626 to -1,679 ps. A delay cell at a hold endpoint's own
-# input delays that endpoint alone. The cell grows
-# until hold is met with the margin, and steps back where setup would then fail;
-# up to three cells go in a row.
-proc opu_hold_at_endpoints {margin cells} {
+# input delays that endpoint alone. The cell grows until hold is met with the
+# margin, and steps back where setup would then fail; up to three cells go in
+# a row.
+#
+# A net that gains a cell loses its extracted parasitics in the timer, which
+# then times it as a bare wire: in TN7's checkpoints a delay cell behind a
+# register whose output net carries 20 fF took 167 ps at the slow corner once
+# the parasitics were read again, against about 60 ps as the repair had seen
+# it, and chains placed on such readings took setup to -112 ps. So the repair
+# goes in rounds. After each, the parasitics are read again (a net that was cut
+# keeps its extracted wire, which the router keeps too), the delay cells on
+# paths that then miss setup step down in size or are taken out, and the
+# parasitics are read once more before the next round.
+#
+# A delay cell that drives a macro pin sees the pin and its wire (an HB1xp67 at
+# an intake register file's write data took 81 ps at the slow corner against
+# 32 ps at the fast one), so it needs 90 ps of setup slack there, against 30 ps
+# elsewhere. Where the endpoint has none to give, the delay goes upstream on
+# the hold path instead, at the pin with the most setup slack: in TN7 the intake
+# register files' read enables missed hold by up to 35.7 ps on paths from the
+# MBIST controller's registers (clocked about 100 ps before the register files
+# at the fast corner) through one AO21, whose other input carries dispatch's
+# take decision, the path that binds setup at the same pin.
+proc opu_hold_driver {pin} {
+  foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getName]
+    }
+  }
+  return ""
+}
+proc opu_is_macro_pin {pin} {
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
+# A delay cell is taken out through the timer's own netlist edits. (The
+# resizer's remove_buffers, tried for this, aborted OpenSTA with STA-2300 on a
+# TN7 checkpoint.)
+proc opu_hold_undo {buffer at} {
+  set in_net [get_nets -of_objects [get_pins $buffer/A]]
+  set out_net [get_nets -of_objects [get_pins $buffer/Y]]
+  set at_name [get_full_name $at]
+  disconnect_pin $out_net $at
+  delete_instance [get_cells $buffer]
+  delete_net $out_net
+  connect_pin $in_net [get_pins $at_name]
+}
+# Delay cells in front of the load pin $at until the endpoint $end meets hold
+# with the margin, keeping setup through $at at or above $floor, where the first
+# cell needs $guard of setup slack. Returns the number of cells left in.
+proc opu_hold_chain {end at margin floor guard cells} {
   set inserted 0
-  set short 0
+  for {set stage 0} {$stage < 3 && [get_property $end slack_min] < $margin} {incr stage} {
+    if {[get_property $at slack_max] < $floor + $guard} break
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $at -buffer_name eco_hold_ -net_name eco_hold_net_
+    set buffer [opu_hold_driver $at]
+    if {![string match eco_hold_* $buffer]} {
+      utl::error FLW 973 "No delay cell found in front of [get_full_name $at]."
+    }
+    if {[get_property $at slack_max] < $floor} {
+      opu_hold_undo $buffer $at
+      if {[string match eco_hold_* [opu_hold_driver $at]]} {
+        utl::error FLW 983 "The delay cell $buffer in front of [get_full_name $at] was not taken out."
+      }
+      break
+    }
+    incr inserted
+    set chosen [lindex $cells 0]
+    foreach cell [lrange $cells 1 end] {
+      if {[get_property $end slack_min] >= $margin} break
+      replace_cell [get_cells $buffer] $cell
+      if {[get_property $at slack_max] < $floor} {
+        replace_cell [get_cells $buffer] $chosen
+        break
+      }
+      set chosen $cell
+    }
+    if {$chosen ne [lindex $cells end]} break
+  }
+  return $inserted
+}
+# the cell input pins on an endpoint's worst hold path, without its startpoint
+# and the endpoint itself
+proc opu_hold_path_pins {end} {
+  set pins {}
+  set paths [find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set points [get_property [lindex $paths 0] points]
+  foreach point [lrange $points 1 end-1] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "input" && [string first / $name] >= 0} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+proc opu_hold_round {margin setup_margin cells} {
+  set inserted 0
+  set upstream 0
+  set short {}
   # The paths go stale once the netlist changes, so their endpoints are named first.
   set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
@@ -507,44 +739,82 @@ proc opu_hold_at_endpoints {margin cells} {
   foreach name $names {
     set pin [get_pins $name]
     if {[get_property $pin slack_min] >= $margin} continue
-    set floor [expr {min(0, [get_property $pin slack_max])}]
-    # up to three cells in a row, each grown before the next is added
-    for {set stage 0} {$stage < 3 && [get_property $pin slack_min] < $margin} {incr stage} {
-      # the smallest cell takes about 27 ps at the slow corner
-      if {[get_property $pin slack_max] < $floor + 30} break
-      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_
-      set buffer ""
-      foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-          set buffer [[$term getInst] getName]
-        }
-      }
-      if {![string match eco_hold_* $buffer]} {
-        utl::error FLW 973 "No delay cell found in front of $name."
-      }
-      incr inserted
-      set chosen [lindex $cells 0]
-      foreach cell [lrange $cells 1 end] {
-        if {[get_property $pin slack_min] >= $margin} break
-        replace_cell [get_cells $buffer] $cell
-        if {[get_property $pin slack_max] < $floor} {
-          replace_cell [get_cells $buffer] $chosen
-          break
-        }
-        set chosen $cell
-      }
-      if {$chosen ne [lindex $cells end]} break
-    }
+    set floor [expr {min($setup_margin, [get_property $pin slack_max])}]
+    set guard [expr {[opu_is_macro_pin $pin] ? 90 : 30}]
+    incr inserted [opu_hold_chain $pin $pin $margin $floor $guard $cells]
     if {[get_property $pin slack_min] < $margin} {
-      incr short
+      lappend short $name
     }
   }
-  utl::info FLW 971 "$inserted delay cells at hold endpoints, $short still short of the margin."
+  set left 0
+  foreach name $short {
+    set end [get_pins $name]
+    # the pins of the path are named before cells go in, as the path goes stale
+    set ranked {}
+    foreach at [opu_hold_path_pins $end] {
+      lappend ranked [list $at [get_property [get_pins $at] slack_max]]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+      if {[get_property $end slack_min] >= $margin} break
+      incr upstream [opu_hold_chain $end [get_pins [lindex $entry 0]] $margin $setup_margin 30 $cells]
+    }
+    if {[get_property $end slack_min] < $margin} {
+      incr left
+    }
+  }
+  utl::info FLW 971 "[llength $names] endpoints under the hold margin: $inserted delay cells at the endpoints, $upstream upstream on the paths of [llength $short] of them, $left still short."
+}
+# The delay cells on the worst path of each endpoint under $floor of setup
+# slack step down in size, nearest the endpoint first, and the smallest is
+# taken out, until the endpoint reaches $floor. The floor (5 ps) leaves room
+# for the wire that the router gives each delay cell's output.
+proc opu_setup_recover {cells floor} {
+  set smaller 0
+  set removed 0
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $floor] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set end [get_pins $name]
+    if {[get_property $end slack_max] >= $floor} continue
+    set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1] 0]
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {[string match eco_hold_* $inst] && [get_property $pin direction] eq "output"} {
+        lappend buffers $inst
+      }
+    }
+    foreach buffer [lreverse $buffers] {
+      while {[get_property $end slack_max] < $floor} {
+        set index [lsearch $cells [get_property [get_cells $buffer] ref_name]]
+        if {$index > 0} {
+          replace_cell [get_cells $buffer] [lindex $cells [expr {$index - 1}]]
+          incr smaller
+        } else {
+          set load [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
+          opu_hold_undo $buffer [lindex $load 0]
+          incr removed
+          break
+        }
+      }
+      if {[get_property $end slack_max] >= $floor} break
+    }
+  }
+  utl::info FLW 986 "[llength $names] endpoints under [format %.0f $floor] ps of setup: $smaller delay cells made smaller, $removed taken out."
 }
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-opu_hold_at_endpoints $::env(HOLD_SLACK_MARGIN) \
-  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-opu_report "after hold repair"
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+for {set round 1} {$round <= 2} {incr round} {
+  opu_hold_round $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $hold_cells
+  opu_read_parasitics
+  opu_report "after hold round $round, its parasitics read again"
+  opu_setup_recover $hold_cells 5
+  opu_read_parasitics
+  opu_report "after setup recovery $round, its parasitics read again"
+}
 foreach inst $clock_buffers {
   $inst setDoNotTouch 0
 }
