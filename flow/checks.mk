@@ -59,7 +59,8 @@ tile-utilization-bad:
 	fi
 
 # channels between tiles, with the rest of the top floorplan
-channels:
+# The placed DEF is written by the placed top's checks (flow/top.mk).
+channels: top-check-setup
 	$(PYTHON_EXE) scripts/check_top_floorplan.py --vars $(OPU_TOP_VARS) --def $(FIGURE_TOP_DEF)
 
 # insertion delay and skew at both levels, slow and fast corners
