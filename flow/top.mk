@@ -170,7 +170,9 @@ top-views: $(OPU_TOP_VIEWS_FROM)
 # detailed router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch; the pin then goes on a list, and the session runs again with that
 # net's wires removed too. The list is emptied when a run starts, so that no
-# run carries another's pins (TE7 began with three).
+# run carries another's pins (TE7 began with three), and then takes the pins
+# of flow/opu_top/eco_reroute.txt, which lost their access in earlier runs of
+# the same ECO.
 OPU_TOP_ECO_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/eco
 OPU_TOP_ECO_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/eco/vars.sh
 OPU_TOP_ECO_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_4_eco.log
@@ -181,11 +183,12 @@ top-eco: top-final
 	@mkdir -p $(OPU_TOP_ECO_RESULTS) $(dir $(OPU_TOP_ECO_LOG)) $(OPU_TOP_WORK)/reports/asap7/opu_top/eco
 	@$(OPU_TOP_ORFS) FLOW_VARIANT=eco vars > /dev/null
 	@key=$$($(PYTHON_EXE) flow/common/stage_key.py --vars $(OPU_TOP_ECO_VARS) --root $(CURDIR) \
-	  --stage final --previous $(OPU_TOP_KEYS)/final.key flow/opu_top/eco_grid.tcl flow/opu_top/eco.tcl flow/opu_top/pdn.tcl) || exit 1; \
+	  --stage final --previous $(OPU_TOP_KEYS)/final.key flow/opu_top/eco_grid.tcl flow/opu_top/eco.tcl flow/opu_top/pdn.tcl flow/opu_top/eco_reroute.txt) || exit 1; \
 	if [ -f $(OPU_TOP_ECO_RESULTS)/6_final.gds ] && [ "$$key" = "$$(cat $(OPU_TOP_KEYS)/eco.key 2> /dev/null)" ]; then \
 	  echo "opu_top eco: inputs unchanged, keeping 6_final.gds"; \
 	else \
 	  rm -f $(OPU_TOP_KEYS)/eco.key $(OPU_TOP_ECO_REROUTE); \
+	  grep -v '^#' flow/opu_top/eco_reroute.txt > $(OPU_TOP_ECO_REROUTE) || true; \
 	  start=$$(date +%s); \
 	  cp flow/opu_top/eco_grid.tcl flow/opu_top/eco.tcl $(dir $(OPU_TOP_ECO_LOG)); \
 	  ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$(OPU_TOP_RESULTS) OPU_ECO_DB=$(OPU_TOP_ECO_GRID) && \

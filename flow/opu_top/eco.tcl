@@ -631,10 +631,11 @@ foreach inst $clock_gates {
 # a row.
 #
 # A net that gains a cell loses its extracted parasitics in the timer, which
-# then times it as a bare wire: in TN7's checkpoints a delay cell behind a
-# register whose output net carries 20 fF took 167 ps at the slow corner once
-# the parasitics were read again, against about 60 ps as the repair had seen
-# it, and chains placed on such readings took setup to -112 ps. So the repair
+# then times it as a bare wire: on a TN7 checkpoint a chain of five HB4xp67
+# and one HB2xp67 that a single-pass repair had placed behind a register whose
+# output net carries 20 fF took 669.5 ps at the slow corner once the
+# parasitics were read again (the first cell 167.4 ps, behind 191.6 ps of
+# slew), and bank 5's write data missed setup by 112.2 ps. So the repair
 # goes in rounds. After each, the parasitics are read again (a net that was cut
 # keeps its extracted wire, which the router keeps too), the delay cells on
 # paths that then miss setup step down in size or are taken out, and the
