@@ -12,12 +12,15 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 
 The design is **not signed off** as a whole. The tile is signed off by T12,
 its full sign-off on the ECO of run R12 at the 90.72 um outline and on the
-current RTL, which ends in SIGNOFF PASS. On the current RTL the top is routed
-(run TN5, no violations left by detailed routing), but its ECO stage was
-stopped in a setup repair that did not finish its first pass, so it has no
-final database; at the routed database's extracted parasitics it read setup
--105.3 ps and hold -30.8 ps before repair (`runs/top_route_06.rst`). The top's last full sign-off, TS3 on TE7 (frozen RTL), ends in
-SIGNOFF FAIL. `make signoff` in a fresh clone of commit c39f0bb (run F1) rebuilt the tile to a SIGNOFF PASS equal to T12 and the top through its final stage (its global route equal to TN7's); the top's ECO and sign-off were not reached. The ECO's wait after setup repair was the incremental global route, now bounded; the hold misses that its endpoint procedure leaves at the intake register files are open (`runs/top_eco_02.rst`).
+current RTL, which ends in SIGNOFF PASS; `make signoff` in a fresh clone
+(run F1) rebuilt it to the same figures. On the current RTL the top is routed
+with no violation left (TN7, and F1 the same), but it has no ECO database
+and no sign-off yet. The ECO now repairs hold in rounds with the extracted
+parasitics read again and trims the intake register files' clocks: on F1 its
+edits read setup +1.4 ps and hold +3.9 ps before their detailed route,
+against -111.1 ps and -25.5 ps on the routed database (`runs/top_eco_03.rst`). Its detailed route stopped twice with DRT-1231 on pins of
+untouched nets, which the flow now routes afresh from the start. The top's
+last full sign-off, TS3 on TE7 (frozen RTL), ends in SIGNOFF FAIL.
 
 Open points are listed at the end of the run records in `runs/`, the
 limitations that concern chip integration under Known limitations in the
