@@ -124,7 +124,7 @@ TN7     window     R12 ECO      tree        -79.4      -2,638     -20.5      not
 TN7     window     R12 ECO      global rt.  -97.0      -6,485     -21.9      not kept     not kept    top_route_06
 TN7     window     R12 ECO      ECO         stopped    none       none       none         none        top_eco_02
 F1      window     R12 ECO      routed      -111.1     -4,722     -25.5      not kept     not kept    top_eco_03
-FE1     window     R12 ECO      ECO         open       none       none       none         none        top_eco_03
+FE1     window     R12 ECO      ECO         -181.1     -6,553     -39.6      not read     not read    top_eco_03
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03

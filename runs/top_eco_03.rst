@@ -122,4 +122,77 @@ Trims (input / output setup of the macro, before -> after):
 
 Second session (commit 0a42449, 14 threads): the edits read exactly as above
 (8,762 nets routed again, one more for the listed pin). Its detailed route
-left 15,028 violations after its first iteration (20 min).
+left 15,028 violations after its first iteration (20 min) and 1,416 after the
+second, and stopped in the third with DRT-1231 on
+``u_box_input.record_box[113]``'s scan input, a net the ECO did not touch.
+The flow's retry ran a third session with both pins listed (8,763 nets):
+1,401 violations after the second iteration, 1,056 after the third, 89 after
+the fourth, and none after the eighth. The ORFS final stage then wrote the
+ECO's views. The ECO stage took 10,895 s over its three sessions. Commit
+324ead9 adds the second pin to ``flow/opu_top/eco_reroute.txt``.
+
+Sign-off FS1
+------------
+``signoff run signoff/opu_top.toml -j 8 --record --out
+build/signoff/opu_top.fe1`` on FE1 in the fresh clone, with the pending list
+of commit 0a42449 (which still described TS3). Its verdict is SIGNOFF FAIL.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 14 pins over; worst place12211/A 0.3927 ns (at most 0.32), eco_hold_21214/A 0.3927 ns
+           fail slew/func/TT: 6 pins over; worst place12211/A 0.3491 ns
+           fail slew/func/FF: 6 pins over; worst eco_clock_slew_26/A 0.3415 ns, wire13968/A 0.3334 ns
+           (the same in the shift mode)
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.18109 ns (at least 0), u_mbist.bank_addr[7]$_SDFFE_PP0P_/QN to
+             g_tile[3].u_bank.u_ram/addr_in[7]; 271 of 22479 endpoints miss, by 6.553 ns in all
+           fail hold/func/TT: -0.000156 ns, u_mbist.macro_active[2]$_SDFFE_PN0P_/QN to
+             u_update_path.g_column[2].data[53]$_DFF_P_/SI; 1 of 22479 endpoints miss
+           fail hold/func/FF: -0.039614 ns, u_update_path.g_column[2].data[152]$_DFF_P_/QN to
+             u_mbist.macro_data[6]$_SDFFE_PP0P_/SI; 26 of 22479 endpoints miss, by 0.2979 ns in all
+   FAIL  clocks       15 of 17 items passed
+           fail port_skew/func/SS/clk: 0.050477 ns (at most 0.044444), u_control.span_y[0]$_SDFFE_PP0P_/CLK at 0.6759,
+             mean 0.7263; 8 of 833 port registers over
+           fail pending/slew/*: nothing fails under the pending row opu_top:clocks:slew/*: remove the row
+   PASS  placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, coverage,
+         power, macros, gatesim (24 of 24), rtl, ir, lvs, routing, exceptions, constrained, sdc
+
+The worst setup path, from ``setup.rpt`` at the slow corner, shows why the
+ECO's +1.4 ps did not hold: the delay cells that it placed on the MBIST
+paths into the macros now carry the wire to the macro pin.
+
+.. code-block:: text
+
+   u_mbist.bank_addr[7]$_SDFFE_PP0P_/QN   (SDFHx1)    114.0 ps  0.9896
+   eco_hold_22203/Y   (HB4xp67)                        146.6 ps  1.1362
+   eco_hold_22204/Y   (HB3xp67)                         97.7 ps  1.2340
+   _41981_/Y (INVx3), place10733/Y, place10732/Y, _42456_/Y (AO21x1), place9729/Y
+   eco_hold_21777/Y   (HB1xp67, 5.17 fF, 121.2 ps slew) 127.2 ps  1.6956
+   g_tile[3].u_bank.u_ram/addr_in[7]                               1.6962  required 1.5151, slack -181.1 ps
+
+The ECO reads the parasitics again so that a net cut by a delay cell keeps
+its extracted wire, but the delay cell at the macro pin now drives 5.17 fF,
+so the route put wire on the cell's output net, which the ECO timed bare, and
+a weak HB1xp67 drives it. Where ``insert_buffer`` placed these cells against
+their pins was not read. The next ECO has to place each delay cell at the pin
+it delays (or time the new net with an estimate of its wire), and judge on
+the parasitics of its own route before it is signed off.
+
+The project's own checks on FE1 (``make -k scan-shift-top clock-gates
+slvt-share clock-skew flat-timing power-ratio ir-maps`` and, before the ECO,
+``make -k scan-shift-tile tile-utilization xreset macro-enables channels``,
+in the fresh clone):
+
+.. code-block:: text
+
+   scan shift, tile       4 of 4 chains, 5,826 of 5,826 scan flops       PASS
+   scan shift, top        16 of 16 chains, 53,742 of 53,742 scan flops   PASS
+   tile utilization       58.1% (58.0 +/- 2.0)                           PASS
+   four-state reset       both levels, every sequence                    PASS
+   macro enables          none without an access (idle, workload)        PASS
+   channels               die 425 x 300 um, 899 pins, as planned         PASS (after 68a08b2)
+   clock gates            tile 99.95% (5,823 of 5,826), top 99.64% (7,108 of 7,134)   PASS
+   SLVT share             tile 16.3%, top 4.9%                           PASS
+   clock skew             figures only                                   PASS
+   flat timing            func setup -181.1 ps (slow), hold -39.6 ps (fast); shift met   FAIL

@@ -14,13 +14,12 @@ The design is **not signed off** as a whole. The tile is signed off by T12,
 its full sign-off on the ECO of run R12 at the 90.72 um outline and on the
 current RTL, which ends in SIGNOFF PASS; `make signoff` in a fresh clone
 (run F1) rebuilt it to the same figures. On the current RTL the top is routed
-with no violation left (TN7, and F1 the same), but it has no ECO database
-and no sign-off yet. The ECO now repairs hold in rounds with the extracted
-parasitics read again and trims the intake register files' clocks: on F1 its
-edits read setup +1.4 ps and hold +3.9 ps before their detailed route,
-against -111.1 ps and -25.5 ps on the routed database (`runs/top_eco_03.rst`). Its detailed route stopped twice with DRT-1231 on pins of
-untouched nets, which the flow now routes afresh from the start. The top's
-last full sign-off, TS3 on TE7 (frozen RTL), ends in SIGNOFF FAIL.
+(TN7, and F1 the same) and its ECO in F1 (FE1) routed clean, but its
+sign-off FS1 ends in SIGNOFF FAIL: setup -181.1 ps and hold -39.6 ps, on
+paths through the ECO's hold delay cells, whose output nets the ECO timed
+without wire, 14 slew pins and 8 port registers outside the clock window
+(`runs/top_eco_03.rst`, `signoff/pending`). The ECO itself had read
++1.4 ps and +3.9 ps before its route.
 
 Open points are listed at the end of the run records in `runs/`, the
 limitations that concern chip integration under Known limitations in the
@@ -37,7 +36,9 @@ S5 the same on the tile built again, and T12 the full run (with `--record`)
 on the ECO of run R12, at the 90.72 um outline and on the RTL after freeze.
 On the top, TS1 is the full run (with `--record`) on the routed TC5, TS2 the
 same on the routed TC6, and TS3 (with `--record`) on TE7, the ECO of the
-routed TC6.
+routed TC6. FS1 (with `--record`) is the full run on FE1, the ECO of the
+current RTL's routed top in the fresh-clone build F1 (commit 0a42449); FE1
+marks the project's own checks run on that build.
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -52,27 +53,27 @@ routed TC6.
 | top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
 | tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T12 on run R12's ECO (S4) |
 | tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T12 (T11) |
-| top setup / hold WNS, extracted, every mode and corner | not negative | -108.6 / -3.4 ps (119 and 5 endpoints); before the ECO -104.2 / -47.4 ps (TS2), TC5 -89.5 / -38.7 ps | TS3 (TS2, TS1) |
-| top slew, port buffers, port registers near the mean | met | 3 slew pins at the slow corner, 6 at the fast one (TS2: 70), 1 clock pin (TS2: 2); scan-out ports buffered; port registers met | TS3 (TS2) |
+| top setup / hold WNS, extracted, every mode and corner | not negative | -181.1 / -39.6 ps (271 setup endpoints at the slow corner; 26 hold endpoints at the fast and 1 at the typical), through the ECO's hold delay cells (`runs/top_eco_03.rst`); TS3 on the frozen RTL -108.6 / -3.4 ps | FS1 (TS3) |
+| top slew, port buffers, port registers near the mean | met | 14 slew pins at the slow corner, 6 at the typical and fast ones; clock slew met; scan-out ports buffered; 8 of 833 port registers outside the window (TS3: 3 and 6 pins, 1 clock pin) | FS1 (TS3) |
 | top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | runs TC5, TC6 (TC4) |
 | tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T12 |
 | top DRC, LVS, equivalence | clean | clean (TS2: one short at a scan-out port on a VSS strap; TC5 16 DRC markers and an LVS short) | TS3 (TS2, TS1) |
-| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization`, run R12's ECO |
+| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization`, run R12's ECO and F1 |
 | tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T12 `die_area_um2` |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
-| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.93% (7,240 of 7,245) | `make clock-gates` on the final netlists (TE7) |
-| SLVT share | at most 35% per level | tile 13.8%, top 5.3% (routed) | `make slvt-share` (TE7) |
+| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.64% (7,108 of 7,134) | `make clock-gates` on the final netlists (FE1) |
+| SLVT share | at most 35% per level | tile 16.3%, top 4.9% (final netlists) | `make slvt-share` (FE1) |
 | SRAM enables without an access, idle and workload | none | none (before the RTL change after freeze: 3,382 unused reads per intake slice in the workload) | `make macro-enables` on the RTL of commit e9a5226 |
 | idle / partial-load power against full load | at most 15% / 30% | 8.0% / 16.9% of 85.3 mW (routed top and tile, extracted) | `make power-ratio` (TE7) |
 | static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share (TC5, before the grid change: unit 2.14%, 2.15%, top over its share) | `make ir-maps` (TE7) |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD 1.24%, VSS 1.42% (TS2 2.08%, 1.93%) | S4, TS3 (TS2) |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top passes (TS3: VDD 1.24%, VSS 1.42%) | S4, FS1 (TS3) |
 | top power, sign-off workload | recorded | 114.8 mW | TS3 |
 | tile power, sign-off workload | recorded | 6.63 mW | T12 |
-| scan shift through every chain | all chains | tile 4 of 4, top 16 of 16 (53,853 scan flops), final netlists | `make scan-shift-tile` (TC5), `make scan-shift-top` (TE7) |
+| scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,742 scan flops), final netlists | `make scan-shift-tile`, `make scan-shift-top` (FE1) |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
-| flat timing across both levels | not negative | func setup -139.7 ps (slow), hold -7.7 ps (fast, broadcast payload into a tile's box queue, which the tile's timing view reads 14.6 ps better); the shift-mode port figures are the script's own artefact (see `signoff/pending`) | `make flat-timing` (TE7, S5 ECO tile) |
-| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at the top) | TS3 `gatesim` |
+| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode met (see `signoff/pending`) | `make flat-timing` (FE1) |
+| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at the top) | FS1 `gatesim` |
 
 The ordering models (`make model`) pass with three design runs, all covers
 reached and twelve planted faults caught (see the ordering model document).
