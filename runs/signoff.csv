@@ -35,15 +35,15 @@ opu_top,bench_partial_start_ns,374
 opu_top,bench_random_bank_ops_per_kcycle,6753
 opu_top,bench_workload_end_ns,4009
 opu_top,bench_workload_start_ns,1569
-opu_top,cell_area_um2,6486.25
+opu_top,cell_area_um2,6660.95
 opu_top,core_area_um2,127367
 opu_top,die_area_um2,127500
 opu_top,excepted_endpoints,0
 opu_top,exceptions,4
-opu_top,hold_slack_ns,-0.003406
+opu_top,hold_slack_ns,-0.039614
 opu_top,period_ns,0.88889
-opu_top,power_mw,114.841
-opu_top,setup_slack_ns,-0.108565
-opu_top,synth_cells,29892
-opu_top,timed_endpoints,45536
-opu_top,wire_length_um,948848
+opu_top,power_mw,113.806
+opu_top,setup_slack_ns,-0.181094
+opu_top,synth_cells,31037
+opu_top,timed_endpoints,45084
+opu_top,wire_length_um,958581

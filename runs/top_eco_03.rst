@@ -134,7 +134,7 @@ ECO's views. The ECO stage took 10,895 s over its three sessions. Commit
 Sign-off FS1
 ------------
 ``signoff run signoff/opu_top.toml -j 8 --record --out
-build/signoff/opu_top.fe1`` on FE1 in the fresh clone, with the pending list
+build/signoff/opu_top.fe1`` on FE1 in the fresh clone (59 min), with the pending list
 of commit 0a42449 (which still described TS3). Its verdict is SIGNOFF FAIL.
 
 .. code-block:: text
@@ -156,7 +156,9 @@ of commit 0a42449 (which still described TS3). Its verdict is SIGNOFF FAIL.
              mean 0.7263; 8 of 833 port registers over
            fail pending/slew/*: nothing fails under the pending row opu_top:clocks:slew/*: remove the row
    PASS  placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, coverage,
-         power, macros, gatesim (24 of 24), rtl, ir, lvs, routing, exceptions, constrained, sdc
+         power, macros, gatesim (24 of 24), rtl, ir, lvs, routing, exceptions, constrained, sdc, mutants, drc,
+         levels, goals
+   SIGNOFF FAIL opu_top (not signed off): 25 passed; failed: clocks; open: slack, electrical
 
 The worst setup path, from ``setup.rpt`` at the slow corner, shows why the
 ECO's +1.4 ps did not hold: the delay cells that it placed on the MBIST
@@ -196,3 +198,7 @@ in the fresh clone):
    SLVT share             tile 16.3%, top 4.9%                           PASS
    clock skew             figures only                                   PASS
    flat timing            func setup -181.1 ps (slow), hold -39.6 ps (fast); shift met   FAIL
+
+``make power-ratio`` and ``make ir-maps`` were started on FE1 after flat
+timing, and had not finished when the session ended; their figures in the
+README are still TE7's.

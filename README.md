@@ -57,7 +57,7 @@ marks the project's own checks run on that build.
 | top slew, port buffers, port registers near the mean | met | 14 slew pins at the slow corner, 6 at the typical and fast ones; clock slew met; scan-out ports buffered; 8 of 833 port registers outside the window (TS3: 3 and 6 pins, 1 clock pin) | FS1 (TS3) |
 | top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | runs TC5, TC6 (TC4) |
 | tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T12 |
-| top DRC, LVS, equivalence | clean | clean (TS2: one short at a scan-out port on a VSS strap; TC5 16 DRC markers and an LVS short) | TS3 (TS2, TS1) |
+| top DRC, LVS, equivalence | clean | clean (TS3 on the frozen RTL clean too; TS2: one short at a scan-out port on a VSS strap) | FS1 (TS3, TS2) |
 | tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization`, run R12's ECO and F1 |
 | tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T12 `die_area_um2` |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
