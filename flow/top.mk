@@ -7,7 +7,9 @@ OPU_TOP_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/base
 OPU_TOP_REPORTS := $(OPU_TOP_WORK)/reports/asap7/opu_top/base
 OPU_TOP_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/base/vars.sh
 OPU_TOP_KEYS := $(OPU_TOP_WORK)/keys
-OPU_TOP_CORES ?= 8
+# The top's flow owns the machine (15 cores) from placement on, so its runs are
+# pinned at 14 threads. CI builds it beside other checks on 8.
+OPU_TOP_CORES ?= 14
 
 # The top is built on the tile's abstract. Empty this to take the views in
 # build/opu_tile/abstract as they stand, without asking the tile flow.

@@ -27,9 +27,9 @@ function_track() {
 
 flow_track() {
   check tile-place make ci-tile-place
-  check top-synth make top-synth
+  check top-synth make top-synth OPU_TOP_CORES=8
   check top-early signoff run signoff/opu_top.toml -j 8 --early build/opu_top/opu_top.synth.v --out build/signoff/ci.top.early
-  check top-place make top-check-floorplan top-check-floorplan-bad
+  check top-place make top-check-floorplan top-check-floorplan-bad OPU_TOP_CORES=8
 }
 
 rm -f "$log/results.txt"

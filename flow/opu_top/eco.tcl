@@ -104,6 +104,20 @@ proc opu_centre {inst} {
 proc opu_apart {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
+# The place of a load pin, in microns, for a cell inserted in front of it. In
+# FS1 (FE1's ECO, where insert_buffer chose the place) an HB1xp67 in front of
+# g_tile[3]'s addr_in[7] drove 5.17 fF with 121.2 ps of slew once routed, on
+# an output net that the ECO had timed as a bare wire. Placed at the pin, the
+# new net stays short, and the cut net keeps the extracted wire that it had up
+# to the pin.
+proc opu_pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [opu_centre [$iterm getInst]] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 # a flop's clock pin: clock gates hang on branch nets by design, and SRAMs get
 # a buffer of their own
 proc opu_is_flop {iterm} {
@@ -334,7 +348,8 @@ proc opu_delay_clock_gates {block cell step margin window} {
       continue
     }
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins "[$icg getName]/CLK"] \
+      set clock_pin [get_pins "[$icg getName]/CLK"]
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin -location [opu_pin_location $clock_pin] \
         -buffer_name eco_gate_delay_ -net_name eco_gate_delay_net_
     }
     incr moved
@@ -680,7 +695,8 @@ proc opu_hold_chain {end at margin floor guard cells} {
   set inserted 0
   for {set stage 0} {$stage < 3 && [get_property $end slack_min] < $margin} {incr stage} {
     if {[get_property $at slack_max] < $floor + $guard} break
-    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $at -buffer_name eco_hold_ -net_name eco_hold_net_
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $at -location [opu_pin_location $at] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
     set buffer [opu_hold_driver $at]
     if {![string match eco_hold_* $buffer]} {
       utl::error FLW 973 "No delay cell found in front of [get_full_name $at]."
@@ -808,13 +824,80 @@ proc opu_setup_recover {cells floor} {
 }
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Wire on the new nets
+# A net that the ECO makes has no extracted parasitics, and the timer times it
+# as a bare wire. In FS1, chains of delay cells that the ECO read at +1.4 ps of
+# setup missed by 181.1 ps once routed: spread by legalization, each cell drove
+# a few um of wire (an HB1xp67 at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps
+# of slew). So the new and resized cells are legalized after each round, and
+# each new net gets a load of its half-perimeter wire and a fifth more for the
+# route's detours, at the platform's capacitance per um. Setup recovery then
+# judges the cells with that wire.
+proc opu_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::insts_before $name]
+        && [opu_footprint [lindex [dict get $::insts_before $name] 1]] eq [opu_footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 961 "Detailed placement failed ($message); again with a larger reach."
+    detailed_placement -max_displacement {400 100}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc opu_wire_loads {block} {
+  set corner [sta::find_scene slow]
+  # farads per metre to femtofarads per micron
+  set signal [expr {[est::wire_signal_capacitance $corner] * 1e9}]
+  set clock [expr {[est::wire_clk_capacitance $corner] * 1e9}]
+  set count 0
+  set longest 0
+  foreach net [$block getNets] {
+    if {[dict exists $::nets_before [$net getName]] || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $xs] < 2 || [llength $sta_net] != 1} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set per_um [expr {[$net getSigType] eq "CLOCK" ? $clock : $signal}]
+    set_load [expr {1.2 * $length * $per_um}] $sta_net
+    set longest [expr {max($longest, $length)}]
+    incr count
+  }
+  utl::info FLW 987 "$count new nets given their estimated wire ([format %.3f $signal] fF/um, clock [format %.3f $clock] fF/um), the longest [format %.1f $longest] um."
+}
 for {set round 1} {$round <= 2} {incr round} {
   opu_hold_round $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $hold_cells
   opu_read_parasitics
-  opu_report "after hold round $round, its parasitics read again"
+  opu_legalize
+  opu_wire_loads $block
+  opu_report "after hold round $round, legalized, with the parasitics read again and the new nets' wire"
   opu_setup_recover $hold_cells 5
   opu_read_parasitics
-  opu_report "after setup recovery $round, its parasitics read again"
+  opu_legalize
+  opu_wire_loads $block
+  opu_report "after setup recovery $round, legalized, with the parasitics read again and the new nets' wire"
 }
 foreach inst $clock_buffers {
   $inst setDoNotTouch 0
@@ -825,23 +908,9 @@ foreach net [$block getNets] {
   }
 }
 
-# legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
-      && [opu_footprint [lindex [dict get $insts_before $name] 1]] eq [opu_footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 961 "Detailed placement failed ($message); again with a larger reach."
-  detailed_placement -max_displacement {400 100}
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+opu_legalize
+opu_wire_loads $block
+opu_report "after legalization, new nets with estimated wire"
 check_placement -verbose
 
 # Ports on supply straps
