@@ -2,18 +2,22 @@ Quiraing-OPU integration notes
 ==============================
 
 The unit reaches the chip as one hard block, ``opu_top``, 425 x 300 um in
-ASAP7, which contains the eight ``opu_tile`` instances and all 16 SRAM
-macros. It runs on ``clk`` at 1.125 GHz and on ``aclk``, the same clock
-divided by two outside the unit. These notes give what the chip needs to
-place, clock, reset, test and feed it. The figures below come from the
-top's ECO run TE7 (signed off as TS3) and the ECO'd tile E1 (signed off as
-S5), unless another run is named.
+ASAP7. It contains the eight ``opu_tile`` instances, each 90.72 um square,
+and all 16 SRAM macros. It runs on ``clk`` at 1.125 GHz and on ``aclk``, the
+same clock divided by two outside the unit.
 
-The design is not yet signed off as a whole. TS3 ends in SIGNOFF FAIL on
-setup (-108.6 ps at the slow corner over 119 endpoints), hold (-3.4 ps over
-5 endpoints), clock slew on one pin and 3 to 6 pins over the slew limit.
-Every sign-off miss stands in ``signoff/pending`` with its figure, and the
-run records list the open points of each run.
+The tile is signed off. T12, the full sign-off of run R12's ECO at the
+90.72 um outline, ends in SIGNOFF PASS with setup +14.4 ps and hold
++6.1 ps, and the fresh-clone build F1 repeats its figures. The top is not
+signed off. Its current result is FE1, the ECO of the routed top in F1, and
+its sign-off FS1 ends in SIGNOFF FAIL on setup, hold, slew and the port
+registers' clock window (see Known limitations). Every miss stands in
+``signoff/pending`` with its figure.
+
+Each figure below names the run that made it. The top's runs named TC, TE
+and TS, and the tile's runs R6, E1 and S5, were made on the frozen RTL with
+the 93.96 um tile. The TN runs, R12, T12, F1, FE1 and FS1 are on the
+current RTL with the 90.72 um tile.
 
 Hand-off views
 --------------
@@ -29,35 +33,18 @@ file                    contents
 ======================  ======================================================
 ``LEVEL.gds``           layout, the top's with the tiles merged in
 ``LEVEL.lef``           abstract with pins and obstructions
-``LEVEL_slow.lib``      timing view at SS, 0.63 V, 100 C
-``LEVEL_typical.lib``   timing view at TT, 0.70 V, 25 C
-``LEVEL_fast.lib``      timing view at FF
+``LEVEL_slow.lib``      timing view at the slow corner (the kit's SS libraries)
+``LEVEL_typical.lib``   timing view at the typical corner (TT)
+``LEVEL_fast.lib``      timing view at the fast corner (FF)
 ``LEVEL.v``             final netlist
 ``LEVEL.spef``          extracted parasitics
 ``LEVEL_func.sdc``      functional mode constraints
 ``LEVEL_shift.sdc``     scan shift constraints
 ======================  ======================================================
 
-The flow extracts one RC corner (the kit's OpenRCX rules have a single
-model), so each SPEF serves every timing corner. The SDC files are written
-out whole from the routed database, so the port delays refer to the
-register that sits nearest the mean clock arrival (``-reference_pin``) and
-nothing else needs to be sourced. They serve timing of the block's own
-netlist. At the chip level the Liberty views carry the port timing.
-
-Each Liberty view is written in an OpenROAD session of its own, with
-``set_driving_cell`` ignored, because ``write_timing_model`` would count a
-port's driving cell (the clock port's above all) into every arc of the
-view. The chip's timing adds its own drivers. The views hold the
-functional mode only. They list ``VDD`` and ``VSS`` as plain inputs without
-arcs, which a tool that reads the LEF's supply pins can ignore.
-
-The SRAMs (``fakeram7_256x256``, ``fakeregfile_64x64``) have typical views
-only. The top's timing uses them at every corner with a derate of 10% on
-their arcs instead of the 5% on standard cells, so every figure that goes
-through an SRAM at the slow or fast corner is an estimate.
-
-Read back on the hand-off of TE7 and E1:
+The hand-off views of the current design have not been built yet. The last
+hand-off that was read back came from TE7 and the tile of run E1, both on
+the frozen RTL:
 
 ========  ================  ===========  ================================
 level     LEF outline (um)  signal pins  Liberty (slow, typical, fast)
@@ -66,34 +53,66 @@ opu_tile  93.96 x 93.96     710          710 pins, 1,356 arc sets each
 opu_top   425 x 300         899          899 pins, 1,647 arc sets each
 ========  ================  ===========  ================================
 
-A one-instance design links the block from the views at both levels.
+On the current design the tile is 90.72 um square and has 686 signal ports,
+24 fewer than E1's, because the broadcast payload is now 400 bits wide
+(RTL). The top keeps its 899 pins (``make channels`` in F1).
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in an OpenROAD session of its own, for one
+corner, from the routed database and its SPEF. The flow extracts a single
+RC corner, so one SPEF serves every timing corner. The session ignores
+``set_driving_cell``, because ``write_timing_model`` would count a port's
+driving cell (the clock port's above all) into every arc of the view. The
+chip's timing adds its own drivers. The views are written from the
+functional constraints with ``scan_en`` and ``test_mode`` left free, so they
+keep the scan paths' arcs, but at the functional clocks. Timing at the
+10 ns shift clocks is in the shift SDC and the netlists only.
+
+The SDC files are written out whole from the routed database, so the port
+delays refer to the register that sits nearest the mean clock arrival
+(``-reference_pin``) and nothing else needs to be sourced. They serve
+timing of the block's own netlist. At the chip level the Liberty views carry
+the port timing.
+
+The SRAMs (``fakeram7_256x256``, ``fakeregfile_64x64``) have typical views
+only. The top's timing uses them at every corner with a derate of 10% on
+their arcs instead of the 5% on standard cells, so every timing figure that
+goes through an SRAM at the slow or fast corner is an estimate. Every power
+and IR figure that includes the SRAMs rests on the specification's estimate
+(3.5 mW a bank and 1.0 mW an intake macro at one access a cycle), so it is
+an estimate too.
 
 Pins
 ----
 
 The top's pins sit on three edges, each interface beside the logic that
-serves it. Horizontal edges carry M5 and M7 pins, vertical edges M4 and M6.
-Positions are along the edge from the die's lower-left corner.
+serves it. The south and north edges carry M5 and M7 pins, the west edge M4
+and M6 pins. Each group may use the stretch of its edge below, measured
+from the die's lower-left corner, which the pin script derives from the
+floorplan for the 90.72 um tile. The placer puts the pins near their
+registers within it, and it leaves out every stretch where a supply strap
+comes within 2 um of the edge. The exact positions come with the hand-off
+LEF.
 
 =================================  =====  ========  ===============
-pins                               edge   layers    position (um)
+pins                               edge   layers    stretch (um)
 =================================  =====  ========  ===============
-``box_valid``, ``box_data``,       west   M4, M6    81.3 to 146.2
+``box_valid``, ``box_data``,       west   M4, M6    46.2 to 147.0
 ``box_ready``
-``rst_n``                          west   M6        147.3
-``clk``                            west   M4        152.9
-``pred_*``                         west   M4, M6    153.0 to 154.2
-``upd_*``                          south  M5, M7    20.3 to 41.6
-``s_axi_*``                        north  M5, M7    1.0 to 41.6
-``aclk``, ``aresetn``              north  M5        3.1 to 3.2
-``test_mode``, ``scan_en``,        north  M5, M7    6.9 to 41.2
-``scan_in``, ``scan_out``
+``clk``, ``rst_n``                 west   M4, M6    147.0 to 153.0
+``pred_*``                         west   M4, M6    153.0 to 207.8
+``upd_*``                          south  M5, M7    1.0 to 54.6
+``s_axi_*``, ``aclk``,             north  M5, M7    1.0 to 54.6
+``aresetn``, ``test_mode``,
+``scan_en``, ``scan_in``,
+``scan_out``
 =================================  =====  ========  ===============
 
-The pin placement hook and the ECO keep every pin off the supply straps at
-the die's edges. The tile has all its pins on its north edge, on M5 and M3, with
-``clk`` at 47.0 um. The top reaches the tiles only through its own spine,
-so the chip sees no tile pin.
+The tile has all its pins on its north edge, which faces the spine,
+alternately on M5 and M3, with ``clk`` on M5 at the edge's centre. The top
+reaches the tiles only through its own spine, so the chip sees no tile pin.
 
 Clocks
 ------
@@ -102,38 +121,45 @@ Clocks
 pair with no exception between them. The chip must make ``aclk`` by dividing
 ``clk`` by two, with each rising edge of ``aclk`` aligned with every second
 rising edge of ``clk`` at the ports. The unit has no synchronizer, so the
-alignment at the ports is a timing requirement, not a convenience.
+alignment at the ports is a timing requirement.
 
 The divider must be clocked from the branch that drives the ``clk`` port,
-close to the unit, and its output must be balanced against that branch. The
-block's views hide the paths between the two clocks inside the unit, so the
-chip's timing cannot see them. Their slack on TE7, with both port edges at
-the same time, sets the window:
+close to the unit, and its output must be balanced against that branch at
+every corner. The block's views hide the paths between the two clocks
+inside the unit, so the chip's timing cannot see them. An ``aclk`` edge
+that reaches its port later than the ``clk`` edge costs hold on the
+``clk`` to ``aclk`` crossings, and an earlier one costs hold on the
+``aclk`` to ``clk`` crossings. With both port edges together, TS3 read the
+``clk`` to ``aclk`` hold 3.0 ps short at the slow corner (``u_control``'s
+response data into the AXI read data). FS1 reports no hold miss at the slow
+corner, but the crossing slacks of FE1 have not been read, so the skew that
+the chip may leave between the two port edges is not yet known. Until it
+is, the two edges must arrive together as closely as the chip's tree
+allows.
 
-=====================  ============  ===========  ===========
-crossing               setup (slow)  hold (slow)  hold (fast)
-=====================  ============  ===========  ===========
-``clk`` to ``aclk``    +78.9 ps      -3.0 ps      +43.6 ps
-``aclk`` to ``clk``    +54.4 ps      +170.5 ps    +13.7 ps
-=====================  ============  ===========  ===========
+Inside the unit the ``aclk`` tree is built to ``clk``'s insertion at both
+corners, so that the crossings see only the 2:1 period ratio. Insertion
+from the ports, at the tree stage and after routing:
 
-An ``aclk`` edge that reaches its port later than the ``clk`` edge costs the
-``clk`` to ``aclk`` hold, which is already 3.0 ps short at the slow corner
-(the open hold item of TS3). An earlier one costs the ``aclk`` to ``clk``
-hold at the fast corner. The ``aclk`` edge must therefore arrive at its port
-between 13 ps before and 0 ps after the ``clk`` edge at every corner, until
-the hold miss is mended.
+=============================================  ===================  =====
+figure                                         value                run
+=============================================  ===================  =====
+``clk`` registers' mean, tree stage            716.5 ps slow,       TN7
+                                               460.2 ps fast
+``aclk`` registers' mean, tree stage           718.6 ps slow,       TN7
+                                               445.2 ps fast
+``aclk`` less ``clk`` registers' mean, global  -2.2 ps slow,        TN7
+route                                          -12.6 ps fast
+port registers' mean, extracted                726.3 ps slow        FS1
+top registers, routed                          626.5 to 755.5 ps    TC5
+                                               slow
+tile clock pins, routed                        349.1 to 388.5 ps    TC5
+                                               slow
+=============================================  ===================  =====
 
-Insertion delay from each port to the registers, as the timing views carry
-it:
-
-=====  ========  ==============  ==============  ==============
-level  clock     slow (ps)       typical (ps)    fast (ps)
-=====  ========  ==============  ==============  ==============
-top    ``clk``   585 to 762      454 to 608      373 to 522
-top    ``aclk``  745 to 780      536 to 559      413 to 430
-tile   ``clk``   313 to 376      232 to 282      187 to 231
-=====  ========  ==============  ==============  ==============
+F1 builds the same top as TN7 through global route, so TN7's tree figures
+stand for it. ``make clock-skew`` passed on FE1, but its figures were not
+recorded, so the routed ranges are TC5's.
 
 The port budgets (356 ps on the box input, 400 ps on the predicate, 489 ps
 on the updates, 889 ps on AXI, half a period elsewhere) count from the mean
@@ -159,39 +185,52 @@ AXI side sees the core in reset.
 
 An AXI reset alone clears only the AXI protocol state. A transfer accepted
 but not answered is dropped, and whether its write took effect is not
-defined. The core keeps running with its configuration. The interface
-document gives the exact behaviour of every port across both resets.
+defined. An access offered after ``aresetn`` is sampled high is taken
+within 4 ``aclk`` cycles. The core keeps running with its configuration.
+The interface document gives the exact behaviour of every port across both
+resets.
 
 Scan
 ----
 
-The unit has 16 scan chains at ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Chains 2k and 2k+1 pass through tile k: chain 2k through the tile's chains
-0 and 1, chain 2k+1 through its chains 2 and 3, each pair after the first
-top flop of the chain and ahead of the chain's share of the top's flops.
-The tile's four chains hold 1,456 or 1,457 flops, 5,826 in all, stitched by
-location. Lengths on TE7 (``make scan-shift-top``):
+The unit has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k
+starts at one of the 32 ``clk`` flops nearest the middle of the scan pins,
+passes through two chains of tile k/2 (its chains 0 and 1 for even k, 2 and
+3 for odd k), then through its share of the top's flops, which lie in the
+column of that tile, and ends at another of the 32 flops. Chain 0 then goes
+on through the ``aclk`` flops behind the lockup latch ``scan_lockup_0``, a
+latch on the clock of the last ``clk`` flop, which holds the bit for half a
+cycle across the two clock trees. The flow writes the order of every chain
+to ``scan_chains.txt`` in the top's reports.
 
-==================  ======================================  ======  ======
-chains              contents                                flops   parity
-==================  ======================================  ======  ======
-0                   2 tile chains, 502 top flops, latch     3,415   odd
-1, 3, 5, ..., 15    2 tile chains, 450 top flops            3,363   odd
-2, 4, 6, ..., 14    2 tile chains, 449 top flops            3,362   even
-==================  ======================================  ======  ======
+The tile's four chains take equal shares of its 5,826 flops in order of
+clock gate and location, 1,456 or 1,457 flops each. On FE1 the 16 chains
+hold 53,742 scan flops, 46,608 in the tiles and 7,134 in the top, and the
+scan shift simulation passes every chain. Each chain carries 2,913 tile
+flops and about a sixteenth of the top's, and chain 0 is the longest,
+because it also carries the ``aclk`` flops. FE1's length of each chain was
+not recorded. The last recorded lengths are those of TC1's placed top,
+3,361 to 3,414 flops. A full load or unload takes as many shift cycles as
+the longest chain.
 
 ASAP7's scan flop has only an inverted output, so a chain with an odd
-number of flops returns its input inverted. Chain 0 ends with the 53
-``aclk`` flops, behind the lockup latch ``scan_lockup_0``, which holds the
-bit for half a cycle across the two clock trees. The flow writes the order
-of every chain to ``scan_chains.txt`` in the top's reports.
+number of flops returns its input inverted.
 
 To shift, hold ``scan_en`` and ``test_mode`` high with both resets
 inactive, and run ``clk`` and ``aclk`` at up to 100 MHz with their rising
 edges aligned. Every clock gate is then open and every scan flop takes its
-SI input. A full load or unload takes 3,415 cycles, the length of chain 0.
-How ``test_mode`` must be held around shift and capture is given in the
-Scan section of the interface document.
+SI input.
+
+``scan_en`` and ``test_mode`` reach every clock gate's test enable and the
+tile root gates without a register, and their trees span the die. As the
+interface document states it, neither may change earlier than 5 ns after
+the last active edge of either clock in the phase it ends (shift or
+capture), nor later than 5.33 ns before the next rising edge of either
+clock. At the functional ``clk`` of 888.89 ps, 5.33 ns is six cycles (three
+``aclk`` cycles), so both inputs must stay steady for six ``clk`` cycles
+before a capture edge and for six after it. The functional constraints time
+them with that multicycle. At the 10 ns shift clocks the tester leaves out
+at least one pulse of both clocks at each change.
 
 MBIST
 -----
@@ -201,131 +240,120 @@ A write of 1 to ``MBIST_CTRL.START`` (offset 0x008) while ``STATUS.IDLE``
 box and update inputs are held not ready while it runs, and the pyramid
 contents are lost, so the depth back end must write the pyramid again
 afterwards. The run ends within 3,000 cycles (2,604 in the bench's MBIST
-run, TS3). ``MBIST_STATUS`` (0x00C) then reads ``DONE`` and ``PASS``, with a
-fail flag for each bank (bits 23:16) and each intake macro (bits 31:24).
-The gate-level bench shows MBIST passing on the final netlist (TS3).
+run, as FS1 recorded it). ``MBIST_STATUS`` (0x00C) then reads ``DONE`` and
+``PASS``, with a fail flag for each bank (bits 23:16) and each intake macro
+(bits 31:24). The gate-level bench shows MBIST passing on FE1's final
+netlist (FS1, 24 of 24 gate-level runs).
 
 Power
 -----
 
-VDD bumps sit at (50i, 50j) um and VSS bumps at (50i + 25, 50j + 25) um from
-the die's lower-left corner, over the whole unit, tiles included: 63 VDD and
-54 VSS bumps on the 425 x 300 um die. The top's grid has M1 and M2 rails
-and M5 and M6 straps where it has cells, M7 straps over the whole die joined
-to the tiles' M6 supply pins, and M8 (horizontal) and M9 (vertical) straps
-of 1.6 um, each rail three times a bump pitch, so that a strap of each rail
-runs through every bump. M8 and M9 carry no signals. The tile's grid has M1
-and M2 rails and M5 and M6 straps.
+VDD bumps sit at (50i, 50j) um and VSS bumps at (50i + 25, 50j + 25) um
+from the die's lower-left corner, over the whole unit, tiles included. On
+the 425 x 300 um die that gives 63 VDD and 54 VSS bumps, the last VSS
+column on the die's east edge. The top's grid has M1 and M2 rails and M5
+and M6 straps where it has cells, M7 straps over the whole die joined to
+the tiles' M6 supply pins, and M8 (horizontal) and M9 (vertical) straps of
+1.6 um. On both layers the two rails alternate every 25/3 um, so a strap of
+each rail runs through every bump and two more lie between bumps. M8 and M9
+carry no signals. The tile's grid has M1 and M2 rails and M5 and M6 straps,
+and its M6 straps are its supply pins.
 
 The static IR-drop limit is 3% of the supply at 1.25 times full-load power.
-Drop scales with current, so the specification gives the tile 0.8% and the
-top 1.6% at full load (1.0% and 2.0% at 1.25 times). The chip's own grid
-above the bumps is not part of this budget.
+Drop scales with current, so the specification shares it out as 0.8% for
+the tile and 1.6% for the top at full-load power (1.0% and 2.0% at 1.25
+times). The chip's own grid above the bumps is not part of this budget.
+``make ir-maps`` feeds the top at its bumps and each tile over its M6
+supply pins. For the unit it takes the larger of the top's own worst drop
+and a tile's worst drop added to the top's drop at that tile. At 1.25 times
+full-load power on TE7 it read:
 
-The unit's power comes from gate-level activity of the bench's three
-windows on the routed, extracted netlists of TE7 and E1, at the typical
-corner (TT, 0.70 V, 25 C), with ``make power-ratio``. Full load is the
-``workload`` run (every tile walking 8 x 4-block boxes while an update
-arrives every cycle), idle the ``idle`` run (clocks running, no queries, no
-updates) and partial load the ``partial`` run (one single-block box every
-four cycles, no updates). Figures in mW:
+=====  ===============  ===============  ===============
+rail   tile, share      top, share       unit, limit
+       1.0%             2.0%             3%
+=====  ===============  ===============  ===============
+VDD    0.56%            1.53%            1.59%
+VSS    0.43%            1.68%            1.68%
+=====  ===============  ===============  ===============
 
-=============  ======  =========  =====  ======  ===========  ======
-case           clock   registers  logic  cells   SRAM (est.)  total
-=============  ======  =========  =====  ======  ===========  ======
-full load      34.8    26.6       23.9   85.3    37.6         122.8
-idle           6.1     0.2        0.6    6.9     1.6          8.5
-partial load   9.9     2.8        1.7    14.4    6.1          20.4
-=============  ======  =========  =====  ======  ===========  ======
+Sign-off's own IR check, at its workload with the bump sources, passes at
+both levels on the current design (T12 within 0.8%, FS1 within 1.6%). TS3
+read 1.24% (VDD) and 1.42% (VSS) at the top. All figures assume that every
+bump of both arrays is connected.
 
-Clock counts the clock tree with its clock gates. One tile takes 8.36 mW of
-standard-cell power at full load, 0.33 mW idle and 0.84 mW at partial load,
-and the top's own cells 18.4, 4.2 and 7.7 mW. The SRAM figures scale the
-specification's estimate (3.5 mW a bank and 1.0 mW an intake macro at one
-access a cycle, 0.1 mW disabled) by the accesses that the enables show in
-each window. The standard cells take 8.0% of their full-load power when
-idle and 16.9% at partial load, against the specification's 15% and 30%.
+Power comes from gate-level activity of the bench on the routed, extracted
+netlists at the typical corner. Full load is the ``workload`` run (every
+tile walking 8 x 4-block boxes while an update arrives every cycle), idle
+the ``idle`` run (clocks running, no queries, no updates) and partial load
+the ``partial`` run (one single-block box every four cycles, no updates).
 
-Sign-off reports 114.8 mW for the same netlists (TS3), at the same corner
-but averaged over the whole ``workload`` run from time zero, reset and
-lead-in included, so that each tile reads 6.98 mW (S5's own figure). It
-adds the SRAM estimate at every cycle (36.0 mW) and the SRAM Liberty's
-leakage and pin power (5.4 mW).
+===============================================  ==================  =========
+figure                                           value               run
+===============================================  ==================  =========
+standard cells at full load                      85.3 mW             TE7
+standard cells idle, against full load           8.0%                TE7
+standard cells at partial load, against full     16.9%               TE7
+load
+top at sign-off's workload, SRAM estimate in     113.8 mW            FS1
+                                                 (114.8 mW in TS3)
+tile at sign-off's workload                      6.63 mW             T12
+===============================================  ==================  =========
 
-Static drop at 1.25 times full-load power (``make ir-maps`` on TE7 and E1),
-with the SRAMs at the specification's estimate taken as accessed every
-cycle. The top is fed at the real bumps, each a 10 um square on the M9
-straps, and the tile over its M6 supply pins, where the top's M7 straps
-meet it. The unit's figure adds a tile's own worst drop to the top's drop
-at that tile:
-
-=====  =====  ============  ==========  =====================================
-rail   level  worst drop    share       place
-=====  =====  ============  ==========  =====================================
-VDD    tile   3.92 mV       0.56%       near the clock pin at the tile's
-              (0.56%)       of 1.0%     spine edge
-VDD    top    10.72 mV      1.53%       control column, (9.2, 146.9) um
-              (1.53%)       of 2.0%
-VDD    unit   11.10 mV      1.59%       tile 2, at its spine edge
-              (1.59%)       of 3.0%
-VSS    tile   2.98 mV       0.43%       near the clock pin at the tile's
-              (0.43%)       of 1.0%     spine edge
-VSS    top    11.78 mV      1.68%       control column, (9.1, 149.8) um
-              (1.68%)       of 2.0%
-VSS    unit   11.78 mV      1.68%       as the top
-              (1.68%)       of 3.0%
-=====  =====  ============  ==========  =====================================
-
-Sign-off's own IR check on TS3, at its power and with the bump sources,
-reads 1.24% (VDD) and 1.42% (VSS) at the top, within 1.6%. All figures
-assume that every bump of both arrays is connected.
+``make power-ratio`` and ``make ir-maps`` were started on FE1 and had not
+finished, so the ratios and the IR maps are still TE7's.
 
 Process and droop monitor
 -------------------------
 
 Each tile keeps a 14 x 14 um keep-out at its outer corner for the chip's
 process and droop monitor. It holds no cells, no routing on M1 to M6 and no
-tile grid (14.04 x 14.04 um from (0.54, 0.54) um of the tile, with routing
-blockages from the tile's corner). South tiles are placed R0 and north tiles
-MX, so the eight monitor sites lie on the die's south and north edges:
+tile grid. Rounded up to whole rows and sites it is 14.04 x 14.04 um, from
+(0.54, 0.54) um of the tile, and its routing blockages reach out to the
+tile's corner. South tiles are placed R0 and north tiles MX, so the eight
+monitor sites lie on the die's south and north edges. With the 90.72 um
+tile, the control column of 55.58 um that ``make channels`` read in F1 and
+the floorplan script's 92.72 um column pitch, the sites are about:
 
-======  ===================  ==================================
+======  ===================  ==============================================
 tiles   monitor x (um)       monitor y (um)
-======  ===================  ==================================
-0, 4    43.2 to 57.2         1.0 to 15.1 (tile 0), 284.9 to
-                             299.0 (tile 4)
-1, 5    139.2 to 153.3       same rows
-2, 6    235.1 to 249.2       same rows
-3, 7    331.2 to 345.2       same rows
-======  ===================  ==================================
+======  ===================  ==============================================
+0, 4    56.1 to 70.2         1.0 to 15.1 (south tile), 284.9 to 299.0
+                             (north tile)
+1, 5    148.8 to 162.9       same rows
+2, 6    241.6 to 255.6       same rows
+3, 7    334.3 to 348.3       same rows
+======  ===================  ==============================================
 
-Above M6 the top's M7 straps and the M8 and M9 grid pass over the sites.
-The monitor's own supply and signals must come from above or be arranged
-with the chip team, because the keep-out has no tile pin.
+The hand-off LEF of the current design will give the sites exactly. Above
+M6 the top's M7 straps and the M8 and M9 grid pass over the sites. The
+monitor's own supply and signals must come from above or be arranged with
+the chip team, because the keep-out has no tile pin.
 
 Known limitations
 -----------------
 
-- The unit is not signed off. Setup at the top misses by up to 108.6 ps in
-  TS3, on inputs from the update port into the MBIST start logic and two
-  clock-gate enables, and behind the ECO's hold delay cells.
-- Flat timing of TE7 with the E1 tile reads hold 7.7 ps short from the
-  broadcast payload registers into a north tile's box queue, which the
-  tile's timing view reads 14.6 ps better. Timing the top with the tile's
-  view hides that miss.
+- The top is not signed off. FS1 reads setup -181.1 ps at the slow corner
+  over 271 endpoints, from the MBIST registers into the banks' and intake
+  macros' pins through the ECO's hold delay cells, whose output nets the
+  ECO timed without wire. It reads hold -39.6 ps at the fast corner over 26
+  endpoints (update path registers into MBIST scan inputs) and -0.2 ps at
+  the typical corner on one. 14 pins exceed the 320 ps slew limit at the
+  slow corner, and 8 of 833 port registers lie outside 5% of the period
+  (44.4 ps) around the mean clock arrival, the worst by 50.5 ps. The ECO
+  itself had read +1.4 ps of setup and +3.9 ps of hold before its route.
+- The hand-off views of the current design have not been built. The pin
+  and arc counts above and the TE7 figures describe the frozen RTL.
+- Flat timing of FE1 with the tile reads the same worst paths as FS1. In
+  the shift mode it leaves 105,783 endpoints unconstrained, because OpenSTA
+  passes no clock through a clock gate whose test enable is held at 1.
+- Timing the top with the tile's view read the tile's spine inputs up to
+  14.6 ps better than flat timing, and TE7 missed hold by 7.7 ps from the
+  broadcast payload into a north tile's box queue. The tile keeps 15 ps of
+  hold margin at its spine inputs from run R8 on.
+- The scan shift simulation runs the netlists without delays, so it shows
+  each chain's connections and order, not its hold timing.
 - The SRAM views are typical only, and every SRAM power and IR figure rests
   on the specification's estimate.
-- In the top's power run, OpenSTA reads no activity on the SRAM and tile
-  outputs or on the logic they feed (9,567 of 45,554 nets), although every
-  pin of the activity file is matched. Sign-off puts 0.28 mW on the cells
-  that drive those nets, so the top's figures are low by about that much.
-- The views cover the functional mode. Shift timing is in the shift SDC
-  and the netlists only.
-- The intake reads a record again in every cycle in which dispatch cannot
-  take it (3,382 such reads a slice in the full-load run), so the intake
-  macros are enabled in cycles without a useful access. The RTL after
-  freeze reads a record only when dispatch takes it, but no hand-off of the
-  top has been built from that RTL yet.
-- The top's clock tree stays running when the unit is idle, so the top's
-  own idle power is about a quarter of its full-load power (the unit's
-  ratio is within its target).
+- The top's clock tree stays running when the unit is idle. In TC1 the
+  top's own idle power was 30.7% of its full load, mostly delay buffers in
+  the ungated tree, while the unit stayed within its 15%.

@@ -601,10 +601,19 @@ blockages on M1 to M6, and the power grid is cut around it. All pins are on
 the north edge, which faces the spine, on M5 and M3, with the clock pin at the
 centre. The box queue and result logic lie along the pin edge, and the texel
 evaluators in the centre under their own density limit, kept off the strip
-beside the keep-out. The tile routes on M1 to M6. At the RTL freeze the tile
-is 93.96 um square, and its routed cells take 55.6% of that area less the
-keep-out (run R6), because repair and the tree grew the placed cells by less
-than the outline allowed for. The next outline is about 91.7 um square.
+beside the keep-out. The tile routes on M1 to M6.
+
+The outline is 90.72 um square, with the core from 0.54 to 90.18 um in 332
+rows of 0.27 um. We sized it from the routed cells of run R9, the first
+routed tile on the RTL after freeze. Its 4,541 um2 of cells with taps need
+7,829 um2 of free core at 58%, which with the 196 um2 keep-out is 8,025 um2,
+89.58 um square, rounded up to 332 rows (89.64 um). The keep-out itself is
+rounded up to whole rows and sites, 14.04 um square. After its ECO the
+routed tile of run R12 has 4,557 um2 of cells in the 7,838 um2 left beside
+the keep-out, which is 58.1% (``make tile-utilization``, repeated in the
+fresh-clone build F1). At the RTL freeze the tile was 93.96 um square and
+read 55.6% (run R6), because repair and the tree grew the placed cells less
+than that outline allowed for.
 
 Top. Two rows of four tiles lie on either side of a horizontal spine, with a
 control column about 40 um wide along the west edge. South tiles 0 to 3 are
@@ -622,13 +631,22 @@ every read path runs straight into its tile's pin edge. The control column
 holds the box input registers, the eight intake macros, dispatch and retire
 at the spine's level, the AXI slave, registers and MBIST above them, and the
 update input below them. Signals route up to M7; M8 and M9 carry power only.
-The die's sides are multiples of 25 um. With the 93.96 um tile the die is
-425 x 300 um: four tiles with 2 um channels and a 42.7 um control column give
-the width, two tile rows and a 111 um spine the height, each rounded up to
-25 um. The bank pin channels are 14.7 um wide, and the intake macros stand in
-two stacks of four, each with its pin channel on its west side: 12 um between
+
+The die's sides are multiples of 25 um, and the floorplan script derives
+the rest from the tile and SRAM outlines. A channel between tiles stays at
+2 um unless a tile is too narrow to seat its column's two banks, each with
+a pin channel of at least 10 um, and the 90.72 um tile is wide enough. Four
+tiles, three 2 um channels and a 40 um control column then need 409.4 um of
+width, and two tile rows around a 100 um spine 282.4 um of height, each with
+the half micron that keeps the tiles inside the die. Both round up to a
+425 x 300 um die, and the rounding widens the control column and the
+spine. Each bank's pin channel is half the column pitch less the bank's
+width. It was 14.7 um with the 93.96 um tile (the script's figure in the
+record of TF1), and the 90.72 um tile makes it 1.6 um narrower, about
+13.1 um, which no run has measured yet. The intake macros stand in two
+stacks of four, each with its pin channel on its west side: 12 um between
 the west stack and the die's edge, which also takes the box input pins, and
-7 um between the stacks.
+7 um between the stacks. Sizes and margins gives the measured widths.
 
 Pins. Box input and predicate on the west edge, ``clk`` and ``rst_n`` on the
 west edge at the spine, block updates on the south edge under the control
@@ -646,7 +664,11 @@ vertical straps over the whole die.
 
 The static IR-drop limit of 3% applies at 1.25 times full-load power. Drop
 scales with current, so at full-load power the levels share 2.4%: 0.8% for the
-tile and 1.6% for the top.
+tile and 1.6% for the top. At 1.25 times full-load power ``make ir-maps`` on
+TE7 read 0.56% (VDD) and 0.43% (VSS) in the tile, 1.53% and 1.68% in the top
+and 1.59% and 1.68% for the unit, each within its share. The maps of the
+current design (FE1) have not been made yet, and sign-off's own IR check
+passes at both levels (T12, FS1).
 
 SRAM power for IR analysis is an estimate, because the macro models are
 abstract: 3.5 mW for each bank and 1.0 mW for each intake macro at one access
@@ -683,8 +705,9 @@ intake input takes the level choice out of the dispatch stages.
 
 Cells. The plan estimates the tile at 26,000 cells and the top at 17,000 of
 its own, so 43,000 unique and about 225,000 placed. ``EDGES_PER_CYCLE`` is set
-to the value whose tile comes nearest 26,000 cells. The tile synthesized with
-each value gave (tile synthesis run record):
+to the value whose tile comes nearest 26,000 cells. On the RTL committed
+before the freeze, the tile synthesized with each value gave (tile synthesis
+run record):
 
 =================  ======  =====
 edges per cycle    cells   flops
@@ -697,12 +720,92 @@ edges per cycle    cells   flops
 
 Five is nearest, so the tile tests five edges a cycle. At six every box fits
 one pass and the second-pass logic drops out, which is why the last step is
-small. The top's own logic came out near 29,800 cells, well above the plan's
-17,000, mostly because dispatch forms each edge's start value with two small
-multiplications (about 12,000 cells for the six edges).
+small. On the current RTL the tile synthesizes to 25,633 cells (T12, and the
+same in F1), still with 5,826 flops (scan shift on FE1), well within the
+specification's limit of 52,000.
+
+The top's own logic synthesizes to 29,892 cells on the frozen RTL (TS1) and
+31,037 on the current RTL (FS1), against the plan's 17,000 and within the
+specification's limit of 34,000, twice the estimate. In TP5's synthesis
+7,225 of its 29,849 cells were flops and 142 were clock gates. Much of the
+difference lies in dispatch's edge start. For each of the six edges,
+dispatch works out
+
+``E0 = ((A·(4·bx0 + pa) + B·(4·by0 + pb)) << (4 + L)) + C - pa·A - pb·B``
+
+where pa and pb are 1 for a non-negative coefficient. That is two small
+multiplications of a 16-bit coefficient, A by 4·bx0 + pa with a 6-bit bx0
+and B by 4·by0 + pb with a 5-bit by0. No single cycle holds a multiplication and an
+addition, so each edge's slice reduces its 13 partial-product rows of 24
+bits to three with four levels of carry-save adders on the way into the
+read data register, adds them and the offset in the stage register, and
+shifts the sum by the level into the output register. Each slice registers
+278 bits on the way (131, 89 and 58), so the six slices hold 1,668 flops
+(RTL). The top's clock tree records count 816 registers behind dispatch's
+hold data gate (TN3) and 571 behind its stage data gate (the second spine
+trunk trials). No run has counted the cells of each unit, so the edge
+slices' exact share of the 31,037 is not known.
+
+Together the tile and the top make 56,670 unique cells against the plan's
+43,000, and eight tiles of 25,633 with the top's 31,037 make 236,101
+synthesized cells (T12 and FS1) against the plan's 225,000 placed. The
+placed count of the current design has not been recorded.
+
+Main sizes. Planned values are the plan's, measured ones come from the run
+named beside them.
+
+==============================  ========================  =========================  ==================
+size                            planned                   measured                   run
+==============================  ========================  =========================  ==================
+tile cells, synthesized         about 26,000              25,633                     T12
+top cells of its own,           about 17,000              31,037 (29,892 on the      FS1 (TS1)
+synthesized                                               frozen RTL)
+tile outline                    near square, at most      90.72 x 90.72 um,          T12
+                                8,500 um2                 8,230.1 um2
+tile utilization after the      58%                       58.1%                      R12's ECO, F1
+keep-out
+top die                         sides multiples of 25 um  425 x 300 um, 127,500 um2  FS1
+control column                  about 40 um               55.58 um                   F1
+spine                           about 100 um              117.56 um                  F1
+channels between tiles          at most 12 um, 2 um by    1.94 to 2.09 um with       TC1
+                                the floorplan script      93.96 um tiles
+bank pin channels               at least 10 um            14.7 um with 93.96 um      TF1 record
+                                                          tiles
+==============================  ========================  =========================  ==================
+
+The 90.72 um tile's channels between tiles and bank pin channels have not
+been measured. ``make channels`` passed on F1's placed top with the die,
+control column, spine and 899 pins above, but its record keeps no channel
+widths.
+
+Clock insertion and skew carry no budget of their own and are recorded.
+Sign-off holds every port register within 5% of the period (44.4 ps) of the
+mean clock arrival, and FS1 finds 8 of 833 outside it, the worst 50.5 ps
+early. At the slow corner:
+
+=============================================  ===================  =====
+figure                                         measured             run
+=============================================  ===================  =====
+``clk`` registers' mean, tree stage            716.5 ps (fast       TN7
+                                               460.2 ps)
+``aclk`` registers' mean, tree stage           718.6 ps (fast       TN7
+                                               445.2 ps)
+port registers' mean, extracted                726.3 ps             FS1
+top registers, routed                          626.5 to 755.5 ps,   TC5
+                                               skew 129.0 ps
+tile clock pins, routed                        349.1 to 388.5 ps    TC5
+tile registers, routed                         362.2 to 404.5 ps,   TC5
+                                               skew 42.3 ps
+``aclk`` skew, routed                          4.2 ps               TC5
+=============================================  ===================  =====
+
+The routed ranges come from ``make clock-skew`` on TC5, on the frozen RTL.
+The same check passed on FE1, but its figures were not recorded, so the
+current design's routed insertion and skew are not yet measured.
 
 Port timing. The tile's budgets are 300 ps on inputs from spine registers, 420
 ps on ``bank_rdata``, 300 ps on outputs to spine registers and 400 ps on
-``bank_addr`` and ``bank_req``. The SRAM's clock-to-output is 218 ps, which
-leaves about 200 ps of wire and buffering from a bank to its tile within the
-420 ps.
+``bank_addr`` and ``bank_req``. The bank's clock-to-output read 240 ps at the
+slow corner, with the 10% derate of its typical-only view, in TP5's
+placement, which leaves about 180 ps of wire and buffering from a bank to its
+tile within the 420 ps.
