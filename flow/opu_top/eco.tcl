@@ -361,6 +361,100 @@ proc opu_delay_clock_gates {block cell step margin window} {
 opu_delay_clock_gates $block BUFx4_ASAP7_75t_L 27 10 [expr {0.05 * 888.89}]
 opu_report "after later clocks for clock gates"
 
+# Early port registers
+# Sign-off holds every port register within 5% of the period of its clock's
+# mean arrival. In FS1, 8 of 833 were early, the worst u_control.span_y[0]
+# at 675.9 ps against the mean 726.3 ps, behind a clock gate near the root in
+# the control column. Each early register's clock goes later by delay buffers
+# in front of its clock gate, where the gate serves nothing but registers
+# that can take the delay, or else in front of its own clock pin, as far as
+# the latest port register behind it and the setup slack of the paths it
+# launches allow.
+proc opu_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock {clk aclk} {
+    if {[dict exists $times $clock slow]} {
+      return [list $clock [expr {[dict get $times $clock slow] * 1e12}]]
+    }
+  }
+  return {}
+}
+proc opu_clock_driver {iterm} {
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+proc opu_port_window {block cell step margin share} {
+  set ports [opu_port_registers $block]
+  set means {}
+  set windows {}
+  foreach clock [get_clocks -quiet {clk aclk}] {
+    set clock_name [get_full_name $clock]
+    dict set means $clock_name [mean_clock_arrival $clock_name slow]
+    dict set windows $clock_name [expr {$share * [get_property $clock period]}]
+  }
+  # the early registers, grouped by the clock gate or register that takes the delay
+  set groups {}
+  foreach name [dict keys $ports] {
+    set inst [$block findInst $name]
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+    set arrival [opu_arrival [get_pins $name/CLK]]
+    if {![llength $arrival]} continue
+    lassign $arrival clock latency
+    if {$latency >= [dict get $means $clock] - [dict get $windows $clock] + $margin} continue
+    set gate [opu_clock_driver $clock_term]
+    set key $name
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      set key [$gate getName]
+    }
+    dict lappend groups $key $name
+  }
+  set moved 0
+  dict for {key early} $groups {
+    set inst [$block findInst $key]
+    set at [get_pins $key/CLK]
+    set registers [list $key]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set registers [lmap register [opu_gated_registers $inst] {$register getName}]
+    }
+    set clock_pins [lmap register $registers {get_pins $register/CLK}]
+    lassign [opu_arrival [lindex $clock_pins 0]] clock
+    set mean [dict get $means $clock]
+    set window [dict get $windows $clock]
+    # need: the earliest port register into the window; room: the latest one
+    set need 0
+    set room 1e9
+    foreach register $registers pin $clock_pins {
+      if {![dict exists $ports $register]} continue
+      set latency [lindex [opu_arrival $pin] 1]
+      set need [expr {max($need, $mean - $window + $margin - $latency)}]
+      set room [expr {min($room, $mean + $window - $margin - $latency)}]
+    }
+    set paths [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]
+    set launch [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    set count [expr {int(min(ceil($need / $step), floor($room / $step), floor(($launch - $margin) / $step)))}]
+    if {$count < 1} {
+      utl::info FLW 988 "$key: [llength $early] port registers early by up to [format %.1f [expr {$need - $margin + $window}]] ps, room [format %.1f $room] ps, launch [format %.1f $launch] ps; left as it is."
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $at -location [opu_pin_location $at] \
+        -buffer_name eco_port_clock_ -net_name eco_port_clock_net_
+    }
+    incr moved
+    set latest [lindex [opu_arrival [lindex $clock_pins 0]] 1]
+    utl::info FLW 989 "$key: [llength $early] port registers early, $count buffers, [lindex $registers 0] now at [format %.1f $latest] ps against the mean [format %.1f $mean] ps."
+  }
+  utl::info FLW 990 "[dict size $groups] groups of early port registers, $moved clocked later."
+}
+opu_port_window $block BUFx4_ASAP7_75t_L 27 10 0.05
+opu_report "after later clocks for early port registers"
+
 # Clock pins with slow edges
 # Sign-off holds every clock pin to 60 ps of slew at the typical corner. At
 # TN5's global route 76 pins were over it: MBIST registers beside the macros
