@@ -7,10 +7,21 @@ set base $::env(OPU_ECO_BASE)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# libraries, routed database, constraints and parasitics at both corners
+# libraries, routed database, constraints and parasitics at three corners
+# Sign-off times hold at the typical corner too, and FS1 found one miss there
+# (-0.2 ps) that the slow and fast corners did not show. The typical corner
+# takes the kit's TT libraries and the typical views of the tile.
 source $::env(PLATFORM_TCL)
-define_corners slow fast
-foreach corner {slow fast} {
+set ::opu_corners {slow fast typical}
+define_corners {*}$::opu_corners
+set typical_libs $::env(TC_NLDM_LIB_FILES)
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {[lsearch -exact $::env(WC_NLDM_LIB_FILES) $lib] < 0} {
+    lappend typical_libs [string map {_slow.lib _typical.lib} $lib]
+  }
+}
+set ::env(TYPICAL_LIB_FILES) $typical_libs
+foreach corner $::opu_corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
@@ -26,11 +37,11 @@ set ::clock_tree_built 1
 # 62 ps later at the slow corner, which hid hold misses at the ports. A port
 # load set by the constraints does not reach a net whose parasitics the timer
 # has already reduced, so the parasitics are read once more after them.
-foreach corner {slow fast} {
+foreach corner $::opu_corners {
   read_spef -corner $corner $base/6_final.spef
 }
 read_sdc $::env(OPU_TOP_SDC)
-foreach corner {slow fast} {
+foreach corner $::opu_corners {
   read_spef -corner $corner $base/6_final.spef
 }
 set_propagated_clock [all_clocks]
@@ -65,7 +76,7 @@ proc opu_report {label} {
 # net its extracted wire back (a pin that it no longer has is passed over with
 # a warning), which the router keeps where the net's pins stay in place.
 proc opu_read_parasitics {} {
-  foreach corner {slow fast} {
+  foreach corner $::opu_corners {
     read_spef -corner $corner $::base/6_final.spef
   }
 }
