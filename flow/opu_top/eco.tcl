@@ -1016,6 +1016,7 @@ foreach net [$block getNets] {
 opu_legalize
 opu_wire_loads $block
 opu_report "after legalization, new nets with estimated wire"
+report_check_types -max_slew -max_capacitance -violators
 check_placement -verbose
 
 # Ports on supply straps
