@@ -115,12 +115,10 @@ proc opu_centre {inst} {
 proc opu_apart {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-# The place of a load pin, in microns, for a cell inserted in front of it. In
-# FS1 (FE1's ECO, where insert_buffer chose the place) an HB1xp67 in front of
-# g_tile[3]'s addr_in[7] drove 5.17 fF with 121.2 ps of slew once routed, on
-# an output net that the ECO had timed as a bare wire. Placed at the pin, the
-# new net stays short, and the cut net keeps the extracted wire that it had up
-# to the pin.
+# The place of a load pin, in microns, for a cell inserted in front of it.
+# insert_buffer puts a cell at a standard cell's load pin by itself (tried on
+# the tile's placement), and the place is given here so that a cell in front
+# of a macro pin starts at the pin too, before legalization moves it out.
 proc opu_pin_location {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] ok x y
