@@ -931,9 +931,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Wire on the new nets
 # A net that the ECO makes has no extracted parasitics, and the timer times it
 # as a bare wire. In FS1, chains of delay cells that the ECO read at +1.4 ps of
-# setup missed by 181.1 ps once routed: spread by legalization, each cell drove
-# a few um of wire (an HB1xp67 at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps
-# of slew). So the new and resized cells are legalized after each round, and
+# setup missed by 181.1 ps once routed, where each cell drives wire (an HB1xp67
+# at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps of slew), and legalization
+# moves cells that stood at one pin apart. So the new and resized cells are
+# legalized after each round, and
 # each new net gets a load of its half-perimeter wire and a fifth more for the
 # route's detours, at the platform's capacitance per um. Setup recovery then
 # judges the cells with that wire.
