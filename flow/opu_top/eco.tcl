@@ -934,10 +934,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # setup missed by 181.1 ps once routed, where each cell drives wire (an HB1xp67
 # at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps of slew), and legalization
 # moves cells that stood at one pin apart. So the new and resized cells are
-# legalized after each round, and
-# each new net gets a load of its half-perimeter wire and a fifth more for the
-# route's detours, at the platform's capacitance per um. Setup recovery then
-# judges the cells with that wire.
+# legalized after each round, and each new net gets a load of its
+# half-perimeter wire and a fifth more for the route's detours, at the
+# platform's capacitance per um. Setup recovery then judges the cells with
+# that wire.
 proc opu_legalize {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
