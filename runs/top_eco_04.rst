@@ -1,0 +1,75 @@
+Top ECO after FS1: wire on the new nets, early port registers, typical corner
+=============================================================================
+
+FS1, the sign-off of FE1 (``runs/top_eco_03.rst``), failed on setup
+(-181.1 ps at the slow corner, 271 endpoints), hold (-39.6 ps at the fast
+corner, -0.2 ps at the typical one), 14 slew pins and 8 early port
+registers. The ECO itself had read +1.4 ps of setup and +3.9 ps of hold
+before its route. Every FE1 database was lost with its machine before the
+paths could be read further, so the changes below rest on FS1's reports as
+recorded and on trials on the tile's placed and clock-tree databases of the
+rebuild (commit ed69f0d, 2 threads each). None of them has run on a routed
+top yet.
+
+Delay cells and their output nets
+---------------------------------
+``insert_buffer -load_pins`` without ``-location`` put an HB1xp67 in front of
+a register's D pin exactly at the pin (22.106, 88.587 um, the pin's own
+place), so the cells of FS1 did not start far from their pins. What the ECO
+missed is the wire that each new net gets. A new net has no extracted
+parasitics, so the timer gives it none. On the tile, an HB1xp67 with a bare
+output net read this at the slow corner, and then with ``set_load 5`` on
+that net:
+
+==========================  =============  ===========
+output net                  delay (ps)     slew (ps)
+==========================  =============  ===========
+bare                        30.6           18.4
+5 fF (``set_load``)         70.5           122.6
+==========================  =============  ===========
+
+The 5 fF case is FS1's cell at ``g_tile[3]``'s ``addr_in[7]`` (5.17 fF,
+121.2 ps). Chains of such cells, each cell a stage, lose tens of ps each.
+
+Fix (commits ed69f0d to 7661f4e): after each hold round and each setup
+recovery the new and resized cells are legalized, and every net that the ECO
+made gets a load of its half-perimeter wire plus a fifth, at the platform's
+0.173 fF/um (clock nets 0.145 fF/um). Setup recovery then judges the delay
+cells with that wire, and the final report before the route lists the slew
+and capacitance violators. On the tile's placement, 200 register inputs with
+three HB1xp67 each legalized within 1.4 um and gave 600 new nets their
+loads (``FLW-0987``, longest 2.3 um).
+
+Early port registers
+--------------------
+FS1 found 8 of 833 port registers more than 44.4 ps before the mean clock
+arrival, the worst ``u_control.span_y[0]`` at 675.9 ps against 726.3 ps. The
+span registers sit behind ``u_span_gate`` in the control column, near the
+clock root. A new step after the clock gates' one puts BUFx4 buffers (27 ps
+each at the slow corner) in front of the clock gate of such registers, or in
+front of the register's own clock pin when no gate drives it. The number of
+buffers brings the earliest port register into the window with 10 ps to
+spare, as far as the latest port register behind the same gate and the
+setup slack of the paths that its registers launch allow. On the tile's
+clock-tree database, with a window and step shrunk to force it, the step
+grouped 14 registers, added buffers to 13 and moved each by about 25 ps a
+buffer. Hold at the delayed registers is left to the hold repair that
+follows.
+
+Typical corner
+--------------
+The ECO timed the slow and fast corners only, and FS1's one typical-corner
+hold miss (-0.2 ps, ``u_mbist.macro_active[2]`` into
+``u_update_path.g_column[2].data[53]``'s scan input) was not seen. The ECO
+now loads the kit's TT libraries with the tile's typical view as a third
+corner, so hold repair works on the worst of three.
+
+Open
+----
+- Not yet run on a routed top. The rebuild of the tile and the top from a
+  clean ``build/`` comes first.
+- The slew pins of FS1 were not read further. The ECO now lists violators
+  before its route, but does not repair slew after the hold rounds.
+- FS1's hold misses at the fast corner (update-path data into the MBIST
+  registers' scan inputs) were read +3.9 ps by the ECO, and their cause after
+  the route is not known.
