@@ -29,15 +29,16 @@ model:
 test:
 	bash scripts/ci_test.sh
 
-# Every level from a clean checkout to GDS, sign-off of each, and the
-# project's own checks. It takes hours and runs outside CI; each failure is
-# listed in signoff/pending until it is mended.
+# Every level from a clean checkout to GDS, sign-off of each (its figures
+# written to runs/signoff.csv), and the project's own checks. It takes hours
+# and runs outside CI; each failure is listed in signoff/pending until it is
+# mended.
 signoff: export OPU_TILE_ABSTRACT_FROM = eco
 signoff:
 	$(MAKE) tile-eco tile-abstract top-eco
 	@status=0; \
-	$(SIGNOFF) run signoff/opu_tile.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/opu_top.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/opu_tile.toml -j $(JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/opu_top.toml -j $(JOBS) --record || status=1; \
 	$(MAKE) -k scan-shift-tile scan-shift-top xreset flat-timing clock-gates slvt-share \
 	  tile-utilization channels clock-skew macro-enables power-ratio ir-maps || status=1; \
 	exit $$status
