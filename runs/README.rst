@@ -42,6 +42,7 @@ R12    after      90.72    global rt.  +11.5      0       +6.0      not kept    
 R12    after      90.72    routed      +1.5       0       -2.3      not kept     not kept    tile_route_04
 R12    after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       tile_route_04
 F1     after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       top_eco_02
+F2     after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       rebuild_01
 =====  =========  =======  ==========  =========  ======  ========  ===========  ==========  ===========
 
 The first synthesis and the choice of ``EDGES_PER_CYCLE`` are in
@@ -55,7 +56,7 @@ figures exactly.
 Top
 ---
 
-Every top run up to TN5 used 4 threads (``NUM_CORES=4``), the later ones 8, and the same reading of timing
+Every top run up to TN5 used 4 threads (``NUM_CORES=4``), the later ones 8 (F2 14), and the same reading of timing
 as the tile's: setup at the slow corner with 5% derates (10% on the SRAMs) and
 27 ps of uncertainty, hold at the worse of both corners with 8 ps, and ideal
 clocks before the tree. Cell area leaves out taps and end caps. Utilization
@@ -125,6 +126,8 @@ TN7     window     R12 ECO      global rt.  -97.0      -6,485     -21.9      not
 TN7     window     R12 ECO      ECO         stopped    none       none       none         none        top_eco_02
 F1      window     R12 ECO      routed      -111.1     -4,722     -25.5      not kept     not kept    top_eco_03
 FE1     window     R12 ECO      ECO         -181.1     -6,553     -39.6      not read     not read    top_eco_03
+F2      window     F2 ECO       tree        -79.4      -2,638     -20.5      not kept     not kept    rebuild_01
+F2      window     F2 ECO       global rt.  -97.0      -6,485     -21.9      not kept     not kept    rebuild_01
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -175,3 +178,6 @@ but TN5 and TN7 were taken to detailed routing, both routing clean. TN6 is TN5 w
 the tree stage to global route, built from synthesis on 8 threads; its tree
 row has no hold repair behind it (top_route_06). TN7 is TN6's placement with
 hold repair in the tree stage again and aclk balanced at both corners.
+F2 is the rebuild of both levels from an empty ``build/`` after the machine
+was replaced (rebuild_01); its tile and its top up to global route repeat
+F1's and TN7's figures.
