@@ -10,35 +10,39 @@ AXI4-Lite control, MBIST and all 16 SRAM macros.
 
 ![routed top TN5: control column on the west, eight banks in the spine, tiles above and below](runs/top_routed_tn5.png)
 
-The design is **not signed off** as a whole. The tile is signed off by T12,
-its full sign-off on the ECO of run R12 at the 90.72 um outline and on the
-current RTL, which ends in SIGNOFF PASS; `make signoff` in a fresh clone
-(run F1) rebuilt it to the same figures. On the current RTL the top is routed
-(TN7, and F1 the same) and its ECO in F1 (FE1) routed clean, but its
-sign-off FS1 ends in SIGNOFF FAIL: setup -181.1 ps and hold -39.6 ps, on
-paths through the ECO's hold delay cells, whose output nets the ECO timed
-without wire, 14 slew pins and 8 port registers outside the clock window
-(`runs/top_eco_03.rst`, `signoff/pending`). The ECO itself had read
-+1.4 ps and +3.9 ps before its route.
+The design is **not signed off** as a whole.
 
-Open points are listed at the end of the run records in `runs/`, the
-limitations that concern chip integration under Known limitations in the
-integration notes, and every sign-off miss with its figure in
-`signoff/pending`.
+- The tile is signed off. T13, its full sign-off (with `--record`) on run
+  F2, the tile rebuilt from an empty `build/` at commit c8ec7fd, ends in
+  SIGNOFF PASS with the figures of T12 (run R12's ECO, 90.72 um outline).
+- The top is routed and its ECO routed clean (FE1, commit 0a42449), but its
+  sign-off FS1 ends in SIGNOFF FAIL: setup -181.1 ps and hold -39.6 ps on
+  paths through the ECO's hold delay cells, 14 slew pins and 8 port
+  registers outside the clock window (`runs/top_eco_03.rst`,
+  `signoff/pending`).
+- The ECO has since been changed at those causes (`runs/top_eco_04.rst`):
+  its new nets are timed with their estimated wire after legalization,
+  early port registers are clocked later, and the typical corner is timed
+  too. It has not yet run on a routed top.
+- `make signoff` has not run end to end in one go. It takes about eleven
+  hours of runs (F2's stage times in `runs/rebuild_01.rst`).
+
+Every sign-off miss stands with its figure in `signoff/pending`, the open
+points of each run at the end of its record in `runs/`, and the limitations
+that concern chip integration under Known limitations in the integration
+notes.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, and "not run" means
-that no run has measured it yet. Sign-off runs are `signoff run` 1.6d. On the
-tile, S1 is the full run on run R6, S2 the layout and timing checks on its ECO
-E1, S3 and S4 full runs on the ECO'd tile (S3 with `--record`, S4 after it),
-S5 the same on the tile built again, and T12 the full run (with `--record`)
-on the ECO of run R12, at the 90.72 um outline and on the RTL after freeze.
-On the top, TS1 is the full run (with `--record`) on the routed TC5, TS2 the
-same on the routed TC6, and TS3 (with `--record`) on TE7, the ECO of the
-routed TC6. FS1 (with `--record`) is the full run on FE1, the ECO of the
-current RTL's routed top in the fresh-clone build F1 (commit 0a42449); FE1
-marks the project's own checks run on that build.
+that no run has measured it yet. Sign-off runs are `signoff run` 1.6d, full
+runs with `--record` unless the row says otherwise. T13 is the tile's, on
+run F2, the tile rebuilt from an empty `build/` at commit c8ec7fd; its
+figures equal those of T12 on run R12's ECO (commit 42e2638). FS1 is the
+top's, on FE1, the top's ECO in the fresh-clone build F1 (commit 0a42449),
+and FE1 also marks the project's own checks on that build. TS1 to TS3 are
+the top's runs on the frozen RTL (commit 7c0a773 for TS3), and S1 to S5 the
+tile's before R12 (`runs/README.rst`).
 
 | target | goal | measured | from |
 |---|---|---|---|
@@ -49,50 +53,39 @@ marks the project's own checks run on that build.
 | bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 20, tile 28 / 19 | `signoff --only mutants`, CI rehearsal of commit b67d445 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
-| tile cells (synthesized) | about 26,000 | 25,633 | T12 `synth_cells` |
-| top cells of its own (synthesized) | about 17,000 | 29,892 | TS1 `synth_cells` |
-| tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T12 on run R12's ECO (S4) |
-| tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T12 (T11) |
-| top setup / hold WNS, extracted, every mode and corner | not negative | -181.1 / -39.6 ps (271 setup endpoints at the slow corner; 26 hold endpoints at the fast and 1 at the typical), through the ECO's hold delay cells (`runs/top_eco_03.rst`); TS3 on the frozen RTL -108.6 / -3.4 ps | FS1 (TS3) |
-| top slew, port buffers, port registers near the mean | met | 14 slew pins at the slow corner, 6 at the typical and fast ones; clock slew met; scan-out ports buffered; 8 of 833 port registers outside the window (TS3: 3 and 6 pins, 1 clock pin) | FS1 (TS3) |
-| top global-route overflow | none | none (TC4 on the 7 um intake channel: 117 gcell-tracks) | runs TC5, TC6 (TC4) |
-| tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T12 |
-| top DRC, LVS, equivalence | clean | clean (TS3 on the frozen RTL clean too; TS2: one short at a scan-out port on a VSS strap) | FS1 (TS3, TS2) |
-| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization`, run R12's ECO and F1 |
-| tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T12 `die_area_um2` |
+| tile cells (synthesized) | about 26,000 | 25,633 | T13 `synth_cells` (c8ec7fd) |
+| top cells of its own (synthesized) | about 17,000 | 31,037 (frozen RTL, TS1: 29,892) | FS1 `synth_cells` (0a42449) |
+| tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T13 (c8ec7fd), T12 (S4) |
+| tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T13 (T11) |
+| top setup / hold WNS, extracted, every mode and corner | not negative | -181.1 / -39.6 ps (271 setup endpoints at the slow corner; 26 hold endpoints at the fast and 1 at the typical), through the ECO's hold delay cells (`runs/top_eco_03.rst`); TS3 on the frozen RTL -108.6 / -3.4 ps | FS1 (0a42449), TS3 |
+| top slew, port buffers, port registers near the mean | met | 14 slew pins at the slow corner, 6 at the typical and fast ones; clock slew met; scan-out ports buffered; 8 of 833 port registers outside the window (TS3: 3 and 6 pins, 1 clock pin) | FS1 (0a42449), TS3 |
+| top global-route overflow | none | 2 gcell edges over capacity on M4, and the detailed route ends with no violation (TC4 on the 7 um intake channel: 117 gcell-tracks) | F2 (c8ec7fd), TN7, F1 |
+| tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T13 (c8ec7fd) |
+| top DRC, LVS, equivalence | clean | clean (TS3 on the frozen RTL clean too; TS2: one short at a scan-out port on a VSS strap) | FS1 (0a42449), TS3, TS2 |
+| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization` on F2 (c8ec7fd), R12's ECO and F1 |
+| tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T13 `die_area_um2` (c8ec7fd) |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
-| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.64% (7,108 of 7,134) | `make clock-gates` on the final netlists (FE1) |
-| SLVT share | at most 35% per level | tile 16.3%, top 4.9% (final netlists) | `make slvt-share` (FE1) |
+| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.64% (7,108 of 7,134) | `make clock-gates` on the final netlists (FE1, 0a42449) |
+| SLVT share | at most 35% per level | tile 16.3%, top 4.9% (final netlists) | `make slvt-share` (FE1, 0a42449) |
 | SRAM enables without an access, idle and workload | none | none (before the RTL change after freeze: 3,382 unused reads per intake slice in the workload) | `make macro-enables` on the RTL of commit e9a5226 |
 | idle / partial-load power against full load | at most 15% / 30% | 8.0% / 16.9% of 85.3 mW (routed top and tile, extracted) | `make power-ratio` (TE7) |
 | static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share (TC5, before the grid change: unit 2.14%, 2.15%, top over its share) | `make ir-maps` (TE7) |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top passes (TS3: VDD 1.24%, VSS 1.42%) | S4, FS1 (TS3) |
-| top power, sign-off workload | recorded | 114.8 mW | TS3 |
-| tile power, sign-off workload | recorded | 6.63 mW | T12 |
-| scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,742 scan flops), final netlists | `make scan-shift-tile`, `make scan-shift-top` (FE1) |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top passes (TS3: VDD 1.24%, VSS 1.42%) | T13 (c8ec7fd), FS1 (0a42449), TS3 |
+| top power, sign-off workload | recorded | 113.8 mW (TS3 on the frozen RTL: 114.8 mW) | FS1 (0a42449), TS3 |
+| tile power, sign-off workload | recorded | 6.63 mW | T13 (c8ec7fd) |
+| scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,742 scan flops), final netlists | `make scan-shift-tile` on F2 (c8ec7fd), `make scan-shift-top` (FE1, 0a42449) |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
-| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode met (see `signoff/pending`) | `make flat-timing` (FE1) |
-| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at the top) | FS1 `gatesim` |
+| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode met (see `signoff/pending`) | `make flat-timing` (FE1, 0a42449) |
+| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at each level) | FS1 `gatesim` (0a42449), T13 |
 
 The ordering models (`make model`) pass with three design runs, all covers
 reached and twelve planted faults caught (see the ordering model document).
 
-`EDGES_PER_CYCLE` is 5, the value whose tile came nearest 26,000 cells at
-the first synthesis (the tile synthesis run record). The top's own logic is
-well above the plan's 17,000 cells because dispatch forms each edge's start
-value with two small multiplications.
-
-## RTL freeze
-
-The RTL is frozen. A change after the freeze needs a reason from a report, a
-review or a failing test, written in its commit. The outlines measured at
-the freeze are:
-
-| level | die width | die height | die area | from |
-|---|---|---|---|---|
-| `opu_tile` | 93.96 um | 93.96 um | 8,828.5 um2 | run R6, sign-off S1 (`die_area_um2`) |
-| `opu_top` | 425 um | 300 um | 127,500 um2 | `flow/opu_top/plan.tcl`, run TC1 |
+`EDGES_PER_CYCLE` is 5, and the top's own logic is well above the plan's
+17,000 cells (Sizes and margins in the specification). The RTL is frozen: a
+change after the freeze needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Repository
 
@@ -120,7 +113,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 7 of 7 passing in 51 minutes in a fresh clone of commit b67d445 with an empty `build/` and HOME, beside two top runs on 12 threads (19 minutes for commit 7c0a773, beside sign-off and flat-timing runs); the later commits change the top's tree hook, records and documents only |
+| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 7 of 7 passing in 59 minutes in a fresh clone of commit ed69f0d with an empty `build/` and HOME, at low priority beside the tile's flow on 8 threads; the later commits change the top's ECO, the sign-off target, records and documents only |
 | `make bench` | design and bench checks of both levels |
 | `make mutants` | the same with mutants |
 | `make model` | the ordering models (outside CI, about eight minutes) |
