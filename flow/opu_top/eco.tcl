@@ -375,10 +375,12 @@ opu_report "after later clocks for clock gates"
 # mean arrival. In FS1, 8 of 833 were early, the worst u_control.span_y[0]
 # at 675.9 ps against the mean 726.3 ps, behind a clock gate near the root in
 # the control column. Each early register's clock goes later by delay buffers
-# in front of its clock gate, where the gate serves nothing but registers
-# that can take the delay, or else in front of its own clock pin, as far as
-# the latest port register behind it and the setup slack of the paths it
-# launches allow.
+# in front of the clock gate or clock buffer that drives it, where nothing but
+# registers lies below that cell, or else in front of its own clock pin, as
+# far as the latest port register below and the setup slack of the paths that
+# the registers below launch allow. On the global-route database of F2 with
+# estimated parasitics, the first form of this step, register by register,
+# put 90 buffers on 74 registers, and this one 25 on 73.
 proc opu_arrival {pin} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -396,6 +398,70 @@ proc opu_clock_driver {iterm} {
     }
   }
   return ""
+}
+# the registers on a clock net and behind the buffers and gates that it drives,
+# or nothing where a macro's clock pin lies among them
+proc opu_registers_below {net} {
+  set registers {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock]} {
+        return {}
+      } elseif {[string match BUF* $name] || [string match INV* $name]} {
+        set out [$inst findITerm Y]
+      } elseif {[string match ICG* $name]} {
+        set out [$inst findITerm GCLK]
+      } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers [$inst getName]
+        continue
+      } else {
+        continue
+      }
+      if {[$out getNet] ne "NULL"} {
+        lappend front [$out getNet]
+      }
+    }
+  }
+  return $registers
+}
+# Buffers in front of the clock pin $at move the registers below it later,
+# enough to bring the earliest port register among them into the window, as far
+# as the latest one and the setup slack of their launches allow. Returns 1 if
+# buffers went in.
+proc opu_port_delay {ports means windows cell step margin key at registers} {
+  set clock_pins [lmap register $registers {get_pins $register/CLK}]
+  lassign [opu_arrival [lindex $clock_pins 0]] clock
+  set mean [dict get $means $clock]
+  set window [dict get $windows $clock]
+  set need 0
+  set room 1e9
+  foreach register $registers pin $clock_pins {
+    if {![dict exists $ports $register]} continue
+    set latency [lindex [opu_arrival $pin] 1]
+    set need [expr {max($need, $mean - $window + $margin - $latency)}]
+    set room [expr {min($room, $mean + $window - $margin - $latency)}]
+  }
+  set paths [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]
+  set launch [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+  set count [expr {int(min(ceil($need / $step), floor($room / $step), floor(($launch - $margin) / $step)))}]
+  if {$count < 1} {
+    utl::info FLW 988 "$key: [llength $registers] registers, the earliest port register [format %.1f [expr {$need - $margin + $window}]] ps before the mean, room [format %.1f $room] ps, launch [format %.1f $launch] ps; left as it is."
+    return 0
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $cell -load_pins $at -location [opu_pin_location $at] \
+      -buffer_name eco_port_clock_ -net_name eco_port_clock_net_
+  }
+  set now [lindex [opu_arrival [lindex $clock_pins 0]] 1]
+  utl::info FLW 989 "$key: [llength $registers] registers, $count buffers, [lindex $registers 0] now at [format %.1f $now] ps against the mean [format %.1f $mean] ps."
+  return 1
 }
 proc opu_port_window {block cell step margin share} {
   set ports [opu_port_registers $block]
@@ -416,50 +482,40 @@ proc opu_port_window {block cell step margin share} {
     if {![llength $arrival]} continue
     lassign $arrival clock latency
     if {$latency >= [dict get $means $clock] - [dict get $windows $clock] + $margin} continue
-    set gate [opu_clock_driver $clock_term]
+    # the clock gate or clock buffer that drives the register, where everything
+    # below it is a register, else the register itself
     set key $name
-    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
-      set key [$gate getName]
+    set driver [opu_clock_driver $clock_term]
+    if {$driver ne "" && [regexp {^(ICG|BUF|INV)} [[$driver getMaster] getName]]
+        && [llength [opu_registers_below [$clock_term getNet]]]} {
+      set key [$driver getName]
     }
     dict lappend groups $key $name
   }
   set moved 0
   dict for {key early} $groups {
     set inst [$block findInst $key]
-    set at [get_pins $key/CLK]
-    set registers [list $key]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set registers [lmap register [opu_gated_registers $inst] {$register getName}]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set done [opu_port_delay $ports $means $windows $cell $step $margin $key [get_pins $key/CLK] \
+        [opu_registers_below [[$inst findITerm GCLK] getNet]]]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set done [opu_port_delay $ports $means $windows $cell $step $margin $key [get_pins $key/A] \
+        [opu_registers_below [[$inst findITerm Y] getNet]]]
+    } else {
+      set done 0
     }
-    set clock_pins [lmap register $registers {get_pins $register/CLK}]
-    lassign [opu_arrival [lindex $clock_pins 0]] clock
-    set mean [dict get $means $clock]
-    set window [dict get $windows $clock]
-    # need: the earliest port register into the window; room: the latest one
-    set need 0
-    set room 1e9
-    foreach register $registers pin $clock_pins {
-      if {![dict exists $ports $register]} continue
-      set latency [lindex [opu_arrival $pin] 1]
-      set need [expr {max($need, $mean - $window + $margin - $latency)}]
-      set room [expr {min($room, $mean + $window - $margin - $latency)}]
+    # where the whole branch cannot move, each early register alone
+    if {!$done} {
+      foreach register $early {
+        incr moved [opu_port_delay $ports $means $windows $cell $step $margin $register \
+          [get_pins $register/CLK] [list $register]]
+      }
+    } else {
+      incr moved [llength $early]
     }
-    set paths [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]
-    set launch [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-    set count [expr {int(min(ceil($need / $step), floor($room / $step), floor(($launch - $margin) / $step)))}]
-    if {$count < 1} {
-      utl::info FLW 988 "$key: [llength $early] port registers early by up to [format %.1f [expr {$need - $margin + $window}]] ps, room [format %.1f $room] ps, launch [format %.1f $launch] ps; left as it is."
-      continue
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $cell -load_pins $at -location [opu_pin_location $at] \
-        -buffer_name eco_port_clock_ -net_name eco_port_clock_net_
-    }
-    incr moved
-    set latest [lindex [opu_arrival [lindex $clock_pins 0]] 1]
-    utl::info FLW 989 "$key: [llength $early] port registers early, $count buffers, [lindex $registers 0] now at [format %.1f $latest] ps against the mean [format %.1f $mean] ps."
   }
-  utl::info FLW 990 "[dict size $groups] groups of early port registers, $moved clocked later."
+  utl::info FLW 990 "[dict size $groups] groups of early port registers, $moved registers clocked later."
 }
 opu_port_window $block BUFx4_ASAP7_75t_L 27 10 0.05
 opu_report "after later clocks for early port registers"
