@@ -8,8 +8,8 @@ registers. The ECO itself had read +1.4 ps of setup and +3.9 ps of hold
 before its route. Every FE1 database was lost with its machine before the
 paths could be read further, so the changes below rest on FS1's reports as
 recorded and on trials on the tile's placed and clock-tree databases of the
-rebuild (commit ed69f0d, 2 threads each). None of them has run on a routed
-top yet.
+rebuild (commit ed69f0d, 2 threads each) and a trial on the top's
+global-route database. None of them has run on a routed top yet.
 
 Delay cells and their output nets
 ---------------------------------
@@ -64,10 +64,42 @@ hold miss (-0.2 ps, ``u_mbist.macro_active[2]`` into
 now loads the kit's TT libraries with the tile's typical view as a third
 corner, so hold repair works on the worst of three.
 
+Trial on F2's global-route database
+-----------------------------------
+The ECO script of commit 83d4e2d, stopped after its last legalization, ran
+on F2's global-route database with parasitics estimated from placement
+(``estimate_parasitics -placement -spef_file``) in place of the extracted
+ones, 3 threads, 25 minutes. It is a test of the script's steps, since the
+figures rest on estimated wire and on a database before detailed routing.
+Every step ran through. Its own reports:
+
+=================================================  ==============  ==============  ==========
+step                                               setup (ps)      TNS (ps)        hold (ps)
+=================================================  ==============  ==============  ==========
+parasitics read                                    -125.0          -14,577.8       -124.2
+after macro clock trims                            -77.1           -3,182.9        -124.2
+after setup repair                                 -77.6           -624.1          -124.2
+hold round 1, legalized, new nets' wire            -123.7          -10,908.2       -70.5
+setup recovery 1                                   -77.6           -622.9          -70.5
+hold round 2                                       -78.8           -780.1          -37.6
+setup recovery 2, last legalization                -77.6           -622.9          -37.6
+=================================================  ==============  ==============  ==========
+
+Hold round 1 put 5,273 delay cells at endpoints and 310 upstream, and 5,729
+new nets took their estimated wire (the longest 204.3 um). Setup recovery 1
+made 558 cells smaller and took 57 out. The slew list before the route
+named two pins (``g_tile[1].u_tile/rst_n`` at 388.8 ps, ``sram_clock_1/A``
+at 345.1 ps). The early port registers' step of that commit buffered 74
+registers one by one with 90 buffers, and left ``u_control.span_y[0]``
+because a path that it launches already missed setup (-14.4 ps). The step
+now delays the clock gate or clock buffer over a group where only registers
+lie below it (commit 390a6be): on the same database it moved 73 registers
+with 25 buffers.
+
 Open
 ----
-- Not yet run on a routed top. The rebuild of the tile and the top from a
-  clean ``build/`` comes first.
+- Not yet run on a routed top. F2's top was in its detailed route when this
+  record was written.
 - The slew pins of FS1 were not read further. The ECO now lists violators
   before its route, but does not repair slew after the hold rounds.
 - FS1's hold misses at the fast corner (update-path data into the MBIST
