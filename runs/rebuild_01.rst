@@ -52,3 +52,9 @@ Global route took 530 s and reads as TN7's and F1's: usage 1,637,791 of
 7,428,138, 2 overflowing gcell edges, 1,024,238 um of wire. Its own report
 reads setup -97.0 ps (TNS -6,485.0 ps) and hold -21.9 ps, TN7's figures at
 global route again.
+
+Detailed route took 5,979 s on 14 threads (F1: 8,504 s on 8) and ended with
+no violation; the final stage took 554 s. The flow's own final report reads
+setup -104.2 ps (TNS -3,720.1 ps) on its reading of the parasitics. The
+routed top is pictured in ``top_routed_f2.png``. Its ECO (the script of
+commit 390a6be) started at once on 14 threads.

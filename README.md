@@ -8,7 +8,7 @@ front of the depth already in the hierarchical depth pyramid, and returns a
 (`opu_top`) that holds intake, dispatch, retire, the block update path,
 AXI4-Lite control, MBIST and all 16 SRAM macros.
 
-![routed top TN5: control column on the west, eight banks in the spine, tiles above and below](runs/top_routed_tn5.png)
+![routed top F2: control column on the west, the spine with its eight banks across the middle, tiles above and below as outlines](runs/top_routed_f2.png)
 
 The design is **not signed off** as a whole.
 
