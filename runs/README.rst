@@ -128,6 +128,8 @@ F1      window     R12 ECO      routed      -111.1     -4,722     -25.5      not
 FE1     window     R12 ECO      ECO         -181.1     -6,553     -39.6      not read     not read    top_eco_03
 F2      window     F2 ECO       tree        -79.4      -2,638     -20.5      not kept     not kept    rebuild_01
 F2      window     F2 ECO       global rt.  -97.0      -6,485     -21.9      not kept     not kept    rebuild_01
+F2      window     F2 ECO       routed      -111.0     -4,704     -25.5      not kept     not kept    rebuild_01
+FE2     window     F2 ECO       ECO         stopped    none       none       not read     not read    top_eco_04
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -180,4 +182,7 @@ row has no hold repair behind it (top_route_06). TN7 is TN6's placement with
 hold repair in the tree stage again and aclk balanced at both corners.
 F2 is the rebuild of both levels from an empty ``build/`` after the machine
 was replaced (rebuild_01); its tile and its top up to global route repeat
-F1's and TN7's figures.
+F1's and TN7's figures, and its routed row is the ECO's first reading, with
+the typical corner added. FE2, the ECO on it, read setup +1.4 ps and hold
+-18.8 ps before its route and was stopped in the route with the session
+(top_eco_04).

@@ -96,12 +96,57 @@ now delays the clock gate or clock buffer over a group where only registers
 lie below it (commit 390a6be): on the same database it moved 73 registers
 with 25 buffers.
 
+FE2: the ECO on F2's routed top
+-------------------------------
+``make top-eco`` started on F2's routed top at commit 05bd982 (the script of
+390a6be), on 14 threads, at once after the final stage. The grid was built
+again with its 115,025 shapes below M8 unchanged, and the edits took 21
+minutes. Its own reports at the slow, fast and typical corners, each with
+the extracted parasitics read again and the new nets given their estimated
+wire:
+
+=================================================  ==============  ==============  ==========
+step                                               setup (ps)      TNS (ps)        hold (ps)
+=================================================  ==============  ==============  ==========
+routed (F1: -111.1, -4,721.7, -25.5)               -111.0          -4,703.5        -25.5
+hold buffers on setup misses made plain (482)      -35.7           -383.6          -33.7
+early port registers (8 in 3 groups)               -35.7           -383.6          -33.7
+clock slew buffers (36 for 72 pins)                -35.7           -406.6          -55.4
+parasitics read again                              -35.7           -429.5          -61.4
+macro clock trims (6 buffers)                      -35.7           -330.2          -61.4
+setup repair                                       +1.4            0.0             -61.4
+hold round 1 (2,290 at endpoints, 65 upstream)     -48.5           -566.4          -43.0
+setup recovery 1 (40 smaller, 4 out)               +1.4            0.0             -43.0
+hold round 2 (3 at endpoints, 13 upstream)         -42.7           -42.7           +4.1
+setup recovery 2 (3 smaller, 1 out)                +1.4            0.0             -18.8
+last legalization                                  +1.4            0.0             -18.8
+=================================================  ==============  ==============  ==========
+
+The port registers' step moved exactly the span registers of FS1 and the
+control block's acknowledge register, for example::
+
+   [INFO FLW-0989] clkbuf_1_1__f_u_control.span_clk: 4 registers, 1 buffers, u_control.span_x\[0\]$_SDFFE_PP0P_ now at 695.4 ps against the mean 714.5 ps.
+
+With the new nets' wire, the first hold round reads setup -48.5 ps where
+FE1's bare-wire reading had stayed positive. Setup recovery then takes that
+back. The two rounds end with hold 18.8 ps short: the last recovery made
+three delay cells smaller and took one out, and hold went from +4.1 to
+-18.8 ps. Seventeen pins are listed over
+320 ps of slew before the route, up to 353.5 ps. Most are update-path data
+registers' QN outputs and the repair buffers that they drive
+(``u_update_path.g_column[3].data[213]``, ``wire19846``), and scan inputs
+behind them. The detailed route of FE2 was still running when this record
+was written. Its result and a sign-off FS2 belong to a later record.
+
 Open
 ----
-- Not yet run on a routed top. F2's top was in its detailed route when this
-  record was written.
-- The slew pins of FS1 were not read further. The ECO now lists violators
-  before its route, but does not repair slew after the hold rounds.
+- FE2 is the first run on a routed top. Its route, its sign-off and the own
+  checks on it are still to come.
+- Hold after the last setup recovery (-18.8 ps before the route). The loop
+  needs a last hold pass that may use only cells that setup can take, or
+  the hold paths that setup binds need another fix.
+- The 17 slew pins before the route. Slew is not repaired after the hold
+  rounds.
 - FS1's hold misses at the fast corner (update-path data into the MBIST
   registers' scan inputs) were read +3.9 ps by the ECO, and their cause after
   the route is not known.
