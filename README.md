@@ -23,9 +23,12 @@ The design is **not signed off** as a whole.
 - The ECO has since been changed at those causes (`runs/top_eco_04.rst`):
   its new nets are timed with their estimated wire after legalization,
   early port registers are clocked later, and the typical corner is timed
-  too. It has not yet run on a routed top.
-- `make signoff` has not run end to end in one go. It takes about eleven
-  hours of runs (F2's stage times in `runs/rebuild_01.rst`).
+  too. Its first run on F2's routed top (FE2, commit 05bd982) read setup
+  +1.4 ps and hold -18.8 ps before its route, with 17 pins over the slew
+  limit. Its route was stopped before it finished, so there is no sign-off
+  of it.
+- `make signoff` has not run end to end in one go. It takes about ten hours
+  of runs (F2's stage times in `runs/rebuild_01.rst`, FE1's ECO 10,895 s).
 
 Every sign-off miss stands with its figure in `signoff/pending`, the open
 points of each run at the end of its record in `runs/`, and the limitations
