@@ -79,7 +79,7 @@ tile's before R12 (`runs/README.rst`).
 | scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,742 scan flops), final netlists | `make scan-shift-tile` on F2 (c8ec7fd), `make scan-shift-top` (FE1, 0a42449) |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
-| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode met (see `signoff/pending`) | `make flat-timing` (FE1, 0a42449) |
+| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode not judged, its gated flops untimed (see `signoff/pending`) | `make flat-timing` (FE1, 0a42449) |
 | MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at each level) | FS1 `gatesim` (0a42449), T13 |
 
 The ordering models (`make model`) pass with three design runs, all covers
