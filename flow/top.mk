@@ -96,9 +96,9 @@ top-congestion: top-place
 	    flow/opu_top/congestion.tcl > /dev/null ) || { tail -20 $(OPU_TOP_WORK)/congestion.log; exit 1; }
 	@grep -A12 "Final congestion report" $(OPU_TOP_WORK)/congestion.log; cat $(OPU_TOP_WORK)/congestion.txt
 
-# early sign-off of the synthesized netlist
-top-early: top-synth
-	$(SIGNOFF) run signoff/opu_top.toml --early $(OPU_TOP_WORK)/opu_top.synth.v
+# early sign-off of the placed database
+top-early: top-place
+	$(SIGNOFF) run signoff/opu_top.toml -j 8 --early $(OPU_TOP_WORK)/opu_top.placed.odb --out build/signoff/opu_top.early
 
 # Constraints, placement and supplies of the placed top, in the flow's view and
 # in the functional mode; the last one also writes the DEF for the floorplan

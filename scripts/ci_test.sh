@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI checks in two tracks: function (four-state reset simulation, bench,
-# coverage and mutants at both levels) and flow (tile through placement, top
-# through placement, early sign-off).
+# coverage and mutants at both levels) and flow (tile and top through placement,
+# each with its early sign-off on the placed database).
 # Prints one line per check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
@@ -28,8 +28,8 @@ function_track() {
 flow_track() {
   check tile-place make ci-tile-place
   check top-synth make top-synth OPU_TOP_CORES=8
-  check top-early signoff run signoff/opu_top.toml -j 8 --early build/opu_top/opu_top.synth.v --out build/signoff/ci.top.early
   check top-place make top-check-floorplan top-check-floorplan-bad OPU_TOP_CORES=8
+  check top-early make top-early OPU_TOP_CORES=8
 }
 
 rm -f "$log/results.txt"
