@@ -45,8 +45,8 @@ signoff:
 
 # Hand-off views of both levels from their final (ECO) databases: GDS, abstract
 # LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC
-# of each mode, with a manifest, then the LEF and Liberty read back. With
-# HANDOFF_FROM empty the databases are taken as they stand.
+# of each mode, with a manifest, then the LEF, Liberty and functional SDC read
+# back. With HANDOFF_FROM empty the databases are taken as they stand.
 HANDOFF ?= build/handoff
 HANDOFF_FROM ?= tile-eco top-eco
 HANDOFF_TILE_DB ?= $(OPU_TILE_WORK)/results/asap7/opu_tile/eco
@@ -75,12 +75,15 @@ handoff: $(HANDOFF_FROM)
 	  OPU_TOP_VIEW_DB=$(HANDOFF_TOP_DB) OPU_TOP_VIEW_TILE=$(abspath $(HANDOFF_TILE)) OPU_TOP_VIEW_THREADS=$(HANDOFF_THREADS)
 
 	@# constraints of each mode, written out whole at the slow corner
+	@# OPU_SCAN_FREE from the level's settings is unset, because with it the
+	@# functional SDC leaves scan_en and test_mode free (with the flow's
+	@# multicycle paths at the top), which is not the mode that sign-off times.
 	@for job in opu_tile:func:constraints_func opu_tile:shift:constraints_shift opu_top:func:func opu_top:shift:shift; do \
 	  level=$${job%%:*}; mode=$$(echo $$job | cut -d: -f2); source=flow/$$level/$${job##*:}.sdc; \
 	  if [ $$level = opu_tile ]; then db=$(HANDOFF_TILE_DB); vars=$(OPU_TILE_VARS); more=; \
 	  else db=$(HANDOFF_TOP_DB); vars=$(OPU_TOP_VARS); \
 	    more="$(abspath $(HANDOFF_TILE))/opu_tile_slow.lib $(OPU_TOP_WORK)/lib/fakeram7_256x256.lib $(OPU_TOP_WORK)/lib/fakeregfile_64x64.lib"; fi; \
-	  ( . $$vars && HANDOFF_LIBS="$$WC_NLDM_LIB_FILES $$more" HANDOFF_DB=$$db/6_final.odb HANDOFF_SPEF=$$db/6_final.spef \
+	  ( . $$vars && unset OPU_SCAN_FREE && HANDOFF_LIBS="$$WC_NLDM_LIB_FILES $$more" HANDOFF_DB=$$db/6_final.odb HANDOFF_SPEF=$$db/6_final.spef \
 	    HANDOFF_MODE_SDC=$$source HANDOFF_SDC=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF)/$$level/$${level}_$$mode.sdc.log \
 	      scripts/handoff_sdc.tcl > /dev/null ) || { tail -20 $(HANDOFF)/$$level/$${level}_$$mode.sdc.log; exit 1; }; \
@@ -114,9 +117,14 @@ handoff: $(HANDOFF_FROM)
 	  $(OPENROAD_EXE) -exit -no_init -threads 1 -log $(HANDOFF)/$$level/readback.log scripts/handoff_readback.tcl > /dev/null; \
 	  grep "^HANDOFF" $(HANDOFF)/$$level/readback.log; \
 	  grep -q "^HANDOFF readback $$level PASS" $(HANDOFF)/$$level/readback.log || exit 1; \
+	  HANDOFF_SDC=$(HANDOFF)/$$level/$${level}_func.sdc \
+	  $(OPENROAD_EXE) -exit -no_init -threads 1 -log $(HANDOFF)/$$level/readback_sdc.log scripts/handoff_readback_sdc.tcl > /dev/null; \
+	  status=$$?; grep "^HANDOFF" $(HANDOFF)/$$level/readback_sdc.log; [ $$status = 0 ] || exit 1; \
 	done
 
-# A top LEF with one pin taken out must fail the read-back.
+# A top LEF with one pin taken out must fail the read-back, and so must the
+# tile's functional SDC without its case analysis, which is what the tile's
+# constraints give with OPU_SCAN_FREE set.
 handoff-readback-bad:
 	@mkdir -p $(HANDOFF)/bad
 	awk 'BEGIN { skip = 0; done = 0 } \
@@ -131,6 +139,14 @@ handoff-readback-bad:
 	else \
 	  grep "^HANDOFF" $(HANDOFF)/bad/readback.log; \
 	  echo "handoff_readback failed the bad case, as it must"; \
+	fi
+	grep -v "^set_case_analysis" $(HANDOFF_TILE)/opu_tile_func.sdc > $(HANDOFF)/bad/opu_tile_func.sdc
+	@if HANDOFF_SDC=$(HANDOFF)/bad/opu_tile_func.sdc \
+	  $(OPENROAD_EXE) -exit -no_init -threads 1 -log $(HANDOFF)/bad/readback_sdc.log scripts/handoff_readback_sdc.tcl > /dev/null; then \
+	  echo "handoff_readback_sdc passed a functional SDC without case analysis"; exit 1; \
+	else \
+	  grep "^HANDOFF FAIL" $(HANDOFF)/bad/readback_sdc.log || exit 1; \
+	  echo "handoff_readback_sdc failed the bad case, as it must"; \
 	fi
 
 .PHONY: help bench mutants model test handoff handoff-readback-bad signoff
