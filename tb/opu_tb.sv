@@ -1040,17 +1040,59 @@ module opu_tb;
     wait_drained();
   endtask
 
+  // Bank operations per 1,000 cycles for a batch of hidden boxes sent to an
+  // empty unit. Every block read of the batch falls between the edge that
+  // takes its first box and the edge that shows its last predicate, and no
+  // other block is read then, so the window holds all of the batch's reads
+  // and nothing else. An update writes its bank at the third edge after the
+  // one that takes it, and counts when that edge lies inside the window.
+  task automatic batch_bank_ops(input ref_box batch [$], output longint rate);
+    longint updates_by_cycle [longint];
+    longint accepted_before;
+    longint taken_before;
+    longint blocks_before;
+    longint visible_before;
+    longint first_edge;
+    longint last_edge;
+    longint reads;
+    longint writes;
+    if (expected.size() != 0 || box_queue.size() != 0 || box_offered) fail("bench stimulus: bank count started with boxes in the unit");
+    accepted_before = queries_accepted;
+    taken_before = predicates_taken;
+    blocks_before = blocks_retired;
+    visible_before = predicates_visible;
+    repeat (4) begin
+      @(cycle_end);
+      updates_by_cycle[cycle] = updates_taken;
+    end
+    foreach (batch[index]) send_box(batch[index]);
+
+    first_edge = -1;
+    while (predicates_taken - taken_before < batch.size()) begin
+      @(cycle_end);
+      updates_by_cycle[cycle] = updates_taken;
+      if (first_edge < 0 && queries_accepted > accepted_before) first_edge = last_box_cycle + 1;
+    end
+    last_edge = last_predicate_cycle;
+
+    // An update seen in cycle c writes at edge c+4.
+    reads = blocks_retired - blocks_before;
+    writes = updates_by_cycle[last_edge - 4] - updates_by_cycle[first_edge - 4];
+    $display("window %0d cycles, %0d block reads, %0d updates", last_edge - first_edge, reads, writes);
+    if (predicates_visible != visible_before) fail("bench stimulus: visible box in a bank count, so its walk may end early");
+    if (reads + writes > 8 * (last_edge - first_edge)) fail("more bank operations counted than eight single-port banks can do");
+    rate = 1000 * (reads + writes) / (last_edge - first_edge);
+  endtask
+
   // Full load is hidden boxes of 8 x 4 level-0 blocks with silhouettes of at
   // most EDGES_PER_PASS edges and an update every cycle, spread evenly over
   // the banks.
   // Every texel of the pyramid stays below the nearest depths, so each box
   // walks all its blocks whichever updates it sees.
   task automatic run_workload();
-    longint first_cycle;
-    longint first_updates;
-    longint first_blocks;
     longint rate;
     ref_box box;
+    ref_box batch [$];
     fill_pyramid(0, 16'h3fff);
     finish_draw();
     wait_cycles(20);
@@ -1063,23 +1105,22 @@ module opu_tb;
       for (int tile = 0; tile < TILES; tile++) begin
         if (box_blocks_in_tile(box, span_x, span_y, tile) != 4) fail("bench stimulus: workload box without 4 blocks in a tile");
       end
-      send_box(box);
+      batch.push_back(box);
     end
-    while (predicates_taken < 100) @(cycle_end);
-    first_cycle = last_predicate_cycle;
-    first_updates = updates_taken;
-    first_blocks = blocks_retired;
-    figure("workload_start_ns", now_ns());
-    while (predicates_taken < 700) @(cycle_end);
-    figure("workload_end_ns", now_ns());
-    rate = 1000 * (blocks_retired - first_blocks + updates_taken - first_updates) / (last_predicate_cycle - first_cycle);
-    $display("window %0d cycles, %0d block tests, %0d updates", last_predicate_cycle - first_cycle,
-             blocks_retired - first_blocks, updates_taken - first_updates);
+    fork
+      batch_bank_ops(batch, rate);
+      begin
+        while (predicates_taken < 100) @(cycle_end);
+        figure("workload_start_ns", now_ns());
+        while (predicates_taken < 700) @(cycle_end);
+        figure("workload_end_ns", now_ns());
+      end
+    join
     figure("bank_ops_per_kcycle", rate);
     if (rate < 7600) fail($sformatf("%0d bank operations per 1000 cycles, goal 7600", rate));
-    wait_drained();
 
     // random large boxes, recorded without a goal
+    batch.delete();
     for (int index = 0; index < 400; index++) begin
       int x0;
       int y0;
@@ -1088,14 +1129,9 @@ module opu_tb;
       box = make_box(take_tag(), done_total, x0, y0, random.range(x0 + 256, 2700), random.range(y0 + 128, 1600),
                      random.range(16'h4000, 16'hffff));
       hexagon_around(box, random.range(0, 6));
-      send_box(box);
+      batch.push_back(box);
     end
-    while (predicates_taken < 800) @(cycle_end);
-    first_cycle = last_predicate_cycle;
-    first_updates = updates_taken;
-    first_blocks = blocks_retired;
-    while (predicates_taken < 1100) @(cycle_end);
-    rate = 1000 * (blocks_retired - first_blocks + updates_taken - first_updates) / (last_predicate_cycle - first_cycle);
+    batch_bank_ops(batch, rate);
     figure("random_bank_ops_per_kcycle", rate);
     update_auto = 0;
     wait_drained();
@@ -2653,6 +2689,142 @@ module opu_tb;
     mbist_active = 1'b0;
   endtask
 
+  // A read of ID is offered in aclk cycle 0 and held while twelve writes to
+  // SPAN follow one another. Each write is offered in the cycle after the
+  // previous one's response or, with at_handshake, right after the previous
+  // one is taken.
+  task automatic read_among_writes(input bit at_handshake);
+    localparam int WRITES = 12;
+    string variant;
+    logic [31:0] values [WRITES];
+    longint start [WRITES];
+    longint unsigned bits;
+    longint read_start;
+    longint next_edge;
+    int offered;
+    int taken;
+    int answered;
+    int writes_before_read;
+    bit write_due;
+    bit read_taken;
+    bit read_answered;
+    bit took_read;
+    bit took_write;
+    bit wrote_back;
+    longint read_wait;
+    longint longest_write;
+
+    variant = at_handshake ? "next write offered at the handshake" : "next write offered after the response";
+    for (int index = 0; index < WRITES; index++) begin
+      bits = random.next();
+      values[index] = {bits[31:12], 4'(index), bits[7:4], 4'(15 - index)};
+    end
+
+    @(adrive_tick);
+    read_start = acycle;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    s_axi_arprot = 3'(random.next());
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    offered = 0;
+    taken = 0;
+    answered = 0;
+    writes_before_read = -1;
+    write_due = 1'b1;
+    read_taken = 1'b0;
+    read_answered = 1'b0;
+    read_wait = -1;
+    longest_write = 0;
+    while (1) begin
+      if (write_due && offered < WRITES) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_awaddr = REG_SPAN;
+        s_axi_awprot = 3'(random.next());
+        s_axi_wdata = values[offered];
+        s_axi_wstrb = 4'hf;
+        start[offered] = acycle;
+        offered++;
+      end
+      write_due = 1'b0;
+
+      // handshakes at the coming edge
+      @(asample_tick);
+      next_edge = acycle + 1;
+      took_read = s_axi_arvalid && s_axi_arready === 1'b1;
+      took_write = s_axi_awvalid && s_axi_awready === 1'b1;
+      wrote_back = s_axi_bvalid === 1'b1 && answered < WRITES;
+      if (took_read) begin
+        read_taken = 1'b1;
+        writes_before_read = taken;
+      end
+      if (took_write) taken++;
+      if (s_axi_rvalid === 1'b1 && !read_answered) begin
+        read_answered = 1'b1;
+        read_wait = next_edge - read_start;
+        if (read_wait > 16) begin
+          fail($sformatf("%s: read of ID answered %0d aclk cycles after its offer, but every access must complete within 16",
+                         variant, read_wait));
+        end
+        if (s_axi_rdata !== ID_VALUE || s_axi_rresp !== 2'b00) begin
+          fail($sformatf("%s: read of ID gave %08h with response %b, expected %08h OKAY", variant, s_axi_rdata, s_axi_rresp,
+                         ID_VALUE));
+        end
+      end
+      if (wrote_back) begin
+        if (next_edge - start[answered] > longest_write) longest_write = next_edge - start[answered];
+        if (next_edge - start[answered] > 16) begin
+          fail($sformatf("%s: write %0d of %0d answered %0d aclk cycles after its offer, but every access must complete within 16",
+                         variant, answered + 1, WRITES, next_edge - start[answered]));
+        end
+        if (s_axi_bresp !== 2'b00) begin
+          fail($sformatf("%s: write %0d of %0d answered %b, expected OKAY", variant, answered + 1, WRITES, s_axi_bresp));
+        end
+        answered++;
+      end
+      if (read_answered && answered == WRITES) break;
+      if (next_edge - read_start > 400) begin
+        fail($sformatf("%s: %0d of %0d writes and %0d of 1 read answered after 400 aclk cycles", variant, answered, WRITES,
+                       read_answered));
+        break;
+      end
+
+      @(adrive_tick);
+      if (took_read) s_axi_arvalid = 1'b0;
+      if (took_write) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        write_due = at_handshake;
+      end
+      if (wrote_back && !at_handshake) write_due = 1'b1;
+    end
+    @(adrive_tick);
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    $display("%s: read answered after %0d aclk cycles, behind %0d writes, writes after at most %0d", variant, read_wait,
+             writes_before_read, longest_write);
+
+    // A read held while a write is taken goes next.
+    if (read_taken && writes_before_read != 1) begin
+      fail($sformatf("%s: read of ID taken after %0d writes, expected after the first, since a read offered %s",
+                     variant, writes_before_read, "at the edge that took the previous write goes first"));
+    end
+    expect_register(REG_SPAN, {20'd0, 4'(WRITES - 1), 4'd0, 4'(16 - WRITES)},
+                    {"SPAN after the writes beside a held read, ", variant});
+
+    // back to the SPAN that the boxes expect
+    axi_write(REG_SPAN, {20'd0, 4'(span_y), 4'd0, 4'(span_x)});
+  endtask
+
+  task automatic run_axi_order();
+    read_among_writes(1'b0);
+    read_among_writes(1'b1);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     longint mbist_cycles;
@@ -2749,6 +2921,7 @@ module opu_tb;
     @(adrive_tick);
     s_axi_wvalid = 1'b0;
     expect_register(REG_SPAN, 32'h0000_0406, "SPAN after a lone address and lone data");
+    run_axi_order();
     span_probe(20);
 
     // MBIST start while a query waits for its draw is ignored
@@ -3144,9 +3317,10 @@ module opu_tb;
       "axi_reset": cycle_limit = 15000;
       "registers": cycle_limit = 55000;
       "edges": cycle_limit = 90000;
+      "axi_order": cycle_limit = 2000;
       default: cycle_limit = 1000;
     endcase
-    scramble_inputs = test_name inside {"draworder", "random", "backpressure", "core_reset", "axi_reset", "registers", "edges"};
+    scramble_inputs = test_name inside {"draworder", "random", "backpressure", "core_reset", "axi_reset", "registers", "edges", "axi_order"};
     power_up();
     case (test_name)
       "workload": run_workload();
@@ -3161,6 +3335,7 @@ module opu_tb;
       "axi_reset": run_axi_reset();
       "registers": run_registers();
       "edges": run_edges();
+      "axi_order": run_axi_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

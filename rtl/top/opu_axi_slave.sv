@@ -1,12 +1,15 @@
 // AXI4-Lite slave on aclk, passing one register access at a time to the clk side.
 // The readies rise for one cycle after the valids have been seen, write
-// address and data together, and a read only when no write is offered. An
-// accepted access is handed over by flipping request_toggle, and the clk side
-// answers by copying it into acknowledge_toggle, so the access runs exactly
-// once whatever the clk phase. All outputs and handover signals are aclk flops.
-// The valids and aresetn reach no gate enable: the protocol state and the
-// sampled reset run on the ungated aclk, and the capture gates open on the
-// readies, which imply a held valid.
+// address and data together. The choice is made at the first edge at which the
+// slave is free: a write offered with both valids goes first, unless a read was
+// offered while the previous write was taken, and then the read goes first, so
+// a held read waits behind one write at most. An accepted access is handed
+// over by flipping request_toggle, and the clk side answers by copying it into
+// acknowledge_toggle, so the access runs exactly once whatever the clk phase.
+// All outputs and handover signals are aclk flops. The valids and aresetn
+// reach no gate enable: the protocol state and the sampled reset run on the
+// ungated aclk, and the capture gates open on the readies, which imply a held
+// valid.
 module opu_axi_slave (
   input  logic        aclk,
   input  logic        aresetn,
@@ -47,12 +50,15 @@ module opu_axi_slave (
   logic write_take;
   logic read_take;
   logic answered;
+  logic read_waited;
+  logic read_first;
 
   assign free = !write_ready && !read_ready && !pending && !s_axi_bvalid && !s_axi_rvalid;
   assign write_offer = s_axi_awvalid && s_axi_wvalid;
   assign write_take = write_ready && write_offer;
   assign read_take = read_ready && s_axi_arvalid;
   assign answered = pending && (request_toggle == acknowledge_toggle);
+  assign read_first = s_axi_arvalid && (read_waited || !write_offer);
 
   // sampled AXI reset for the clk side
   always_ff @(posedge aclk) begin
@@ -64,13 +70,15 @@ module opu_axi_slave (
     if (!aresetn) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
+      read_waited <= 1'b0;
       pending <= 1'b0;
       request_toggle <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      write_ready <= free && write_offer && !core_hold;
-      read_ready <= free && !write_offer && s_axi_arvalid && !core_hold;
+      write_ready <= free && write_offer && !read_first && !core_hold;
+      read_ready <= free && read_first && !core_hold;
+      read_waited <= (read_waited && !read_take) || (write_take && s_axi_arvalid);
       pending <= write_take || read_take || (pending && !answered);
       request_toggle <= request_toggle ^ (write_take || read_take);
       s_axi_bvalid <= (s_axi_bvalid && !s_axi_bready) || (answered && request_write);
