@@ -24,7 +24,9 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` (the
 ``HANDOFF`` variable names another folder) and reads the LEF and Liberty
-back in OpenROAD. ``MANIFEST.tsv`` in that folder names, for each file, the
+back in OpenROAD. The functional SDC of each level holds ``scan_en`` and
+``test_mode`` at 0, as sign-off times that mode, and the read-back fails a
+functional SDC without that case analysis. ``MANIFEST.tsv`` in that folder names, for each file, the
 database it was made from, the flow stage and stage key of that database,
 the corner or mode, and when source and view were written.
 
@@ -185,8 +187,9 @@ AXI side sees the core in reset.
 
 An AXI reset alone clears only the AXI protocol state. A transfer accepted
 but not answered is dropped, and whether its write took effect is not
-defined. An access offered after ``aresetn`` is sampled high is taken
-within 4 ``aclk`` cycles. The core keeps running with its configuration.
+defined. The first access offered after ``aresetn`` is sampled high is
+taken within 4 ``aclk`` cycles. The core keeps running with its
+configuration.
 The interface document gives the exact behaviour of every port across both
 resets.
 

@@ -60,7 +60,8 @@ port              dir  width  description
 
 ``pred_tag`` and ``pred_visible`` keep the last predicate's values while
 ``pred_valid`` is low. They are undefined before the first predicate and may
-change during a core reset, which drops the predicate that was being formed.
+change at the edges from F to R+4 of a core reset (see Resets), which drops
+the predicate that was being formed.
 Predicates come in the order in which the queries were accepted, exactly one
 for each accepted query, except for queries dropped by a core reset.
 ``pred_visible`` is 0 for a box that covers no block of the screen. With
@@ -92,8 +93,15 @@ row outside that level's block grid, is taken and discarded.
 ``upd_done_draw`` is 0 after reset, when no draw is complete. The back end
 advances it past draw d only after the last update of draw d has been taken.
 It may lag the oldest waiting query by at most 2,047 draws, and must not lead
-a waiting query's draw by 2,048 or more (see Ordering in the specification).
-It may change by any amount from one cycle to the next.
+the draw of a waiting query, or of a query offered on ``box_*`` and not yet
+taken, by 2,048 or more (see Ordering in the specification). It may lead
+the draw of a taken query by 2,048 or more from the 64th edge after the
+later of two edges: the edge that took the query and the first edge that
+sampled its draw complete. It may change by any amount from one cycle to
+the next.
+
+After power-up the pyramid is undefined, so the depth back end must write
+every block that a query covers, or MBIST must run, before that query.
 
 Control (``s_axi_*``, ``aclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,16 +134,20 @@ port                 dir  width  description
 
 The slave handles one access at a time. It takes the write address and the
 write data at the same edge (both readies rise together once both valids are
-high), and a read address on its own. A write counts as offered only when
-both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. When a write and a read
-are both offered while the slave is free, the write goes first; a read
-offered while only one of the write valids is high goes first. Address bits 1:0 are
-ignored. A write changes only the bytes whose strobe is set. Outside a core
-reset every access completes with an OKAY response within 16 ``aclk``
-cycles; an access to an address that is not in the map reads 0 and its write
-has no effect. ``s_axi_rdata`` keeps the last read's data while
-``s_axi_rvalid`` is low, and is 0 after an AXI reset until the first read.
-``s_axi_bresp`` and ``s_axi_rresp`` are always 0.
+high), and a read address on its own. A write counts as offered only when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high. The slave is free when no
+ready is high, no access waits for its response to be taken and the AXI side
+sees no core reset. It chooses at the first ``aclk`` edge at which it is free
+and an access is offered, from the valids it samples there, and the chosen
+ready rises after that edge. A write offered with both valids goes first,
+unless a read was already offered at the edge that took the previous write,
+and then the read goes first. Address bits 1:0 are ignored. A write changes
+only the bytes whose strobe is set. Outside a core reset every access
+completes with an OKAY response within 16 ``aclk`` cycles; an access to an
+address that is not in the map reads 0 and its write has no effect.
+``s_axi_rdata`` keeps the last read's data while ``s_axi_rvalid`` is low, and
+is 0 after an AXI reset until the first read. ``s_axi_bresp`` and
+``s_axi_rresp`` are always 0.
 
 Registers
 ~~~~~~~~~
@@ -169,11 +181,13 @@ offset  name              type  fields
                                 run's result until the new run ends, and
                                 ``DONE`` stays 1 across later runs.
 0x010   ``STATUS``        RO    bit 0 ``IDLE``: no query or update in the unit
-                                and MBIST not running
+                                and MBIST not running. A query is in the
+                                unit until its predicate is taken.
 ======  ================  ====  ==============================================
 
-``SPAN`` takes its defaults only when a core reset and an AXI reset are in
-effect together. A core reset alone or an AXI reset alone keeps it.
+``SPAN`` takes its defaults when at least one ``clk`` edge samples ``rst_n``
+and ``aresetn`` both low, and keeps its value otherwise, so a core reset
+alone or an AXI reset alone keeps it.
 ``MBIST_STATUS`` is cleared by a core reset, and ``RUNNING`` reads 0 from
 the edge after F (see Resets). A dropped ``START`` request leaves
 ``MBIST_STATUS`` unchanged. ``RUNNING`` reads 1 from the edge after W+3 when
@@ -181,9 +195,10 @@ the run has started.
 
 A MBIST run overwrites the pyramid. It writes every word of every bank and
 intake macro and ends on the all-zeros background, so after a complete run
-every texel reads 0 until the depth back end writes its block again. A write to ``SPAN`` applies to
-boxes accepted after the write's response; boxes accepted earlier keep the
-level chosen when they were accepted.
+every texel reads 0 until the depth back end writes its block again. A
+write to ``SPAN`` applies to boxes accepted from the edge at which
+``s_axi_bvalid`` rises for the write, and a box accepted earlier keeps the
+level chosen when it was accepted.
 
 Port timing
 ~~~~~~~~~~~
@@ -315,12 +330,13 @@ MBIST run, F at W+4 or later        run ends, every word the march reached
 
 AXI reset alone: every AXI output except ``s_axi_rdata`` is low after each
 ``aclk`` edge that samples ``aresetn`` low, and no access is taken at such an
-edge. ``s_axi_rdata`` is 0 after the edge that follows the first of them. An access taken but
-not answered is dropped, and whether its write took effect is not defined.
-The readies depend on the valids, so they rise only when an access is
-offered: an access offered after ``aresetn`` is sampled high is taken within
-4 ``aclk`` cycles. The core, its queries and ``SPAN`` are not
-affected.
+edge. ``s_axi_rdata`` is 0 after the edge that follows the first of them. An
+access taken but not answered is dropped, and whether its write took effect is
+not defined. An AXI reset alone may last one ``aclk`` cycle. The readies
+depend on the valids, so they rise only when an access is offered. The first
+access offered after ``aresetn`` is sampled high (the write, when a write and
+a read are offered together) is taken within 4 ``aclk`` cycles. The core, its
+queries and ``SPAN`` are not affected.
 
 A ``START`` write taken at edge W has a defined outcome. An AXI reset first
 sampled at W+2 drops the request, so MBIST does not start, ``MBIST_STATUS``
@@ -328,8 +344,9 @@ is unchanged, the readies rise after W+4 and the write response is never
 sent. An AXI reset sampled at W+4 or later leaves a started run going and
 drops only a response that has not been taken.
 
-Both resets together load the ``SPAN`` defaults. At power-up both must be
-low together for at least 8 ``clk`` cycles.
+Both resets together load the ``SPAN`` defaults, from one ``clk`` edge that
+samples both low (see Registers). At power-up both must be low together for
+at least 8 ``clk`` cycles.
 
 Scan
 ----
@@ -417,13 +434,19 @@ MBIST run and pyramid contents             every word of every bank is
                                            every texel reads 0 until updated
 query or update offered while MBIST        not taken (ready low) until MBIST
 runs                                       ends
-AXI write and read offered together        the write first
+AXI write and read offered together        the write first, or the read if it
+                                           was already offered at the edge
+                                           that took the previous write, as
+                                           chosen at the first ``aclk`` edge
+                                           at which the slave is free
 ``SPAN`` write and a box accepted          the box uses the old or the new
-before the write's response                value
+before ``s_axi_bvalid`` rises for the      value
+write
 box offered in the first cycle after a     taken at the first edge with
 core reset ends                            ``box_ready`` high (R+5)
 update offered in the first cycle after    as for a box
 a core reset ends
-AXI access offered in the first cycle      taken once the readies rise,
-after an AXI reset ends                    within 4 ``aclk`` cycles
+AXI access offered in the first cycle      the first access (the write, if
+after an AXI reset ends                    a read is offered too) is taken
+                                           within 4 ``aclk`` cycles
 =========================================  ===================================

@@ -425,8 +425,10 @@ What the models leave out
 - In the pipeline model, the order FIFO, retire and the credit loop. Boxes
   may reach the tile whenever its queue has room, which allows more than the
   credits do. In the intake part, credits and order room appear only as the
-  free choice of whether the stage register's box is sure to be sent. The two-pass blocks for more edges than ``EDGES_PER_CYCLE``
-  are left out, because that parameter is 6 and a box has at most 6 edges.
+  free choice of whether the stage register's box is sure to be sent.
+- Two-pass blocks, for boxes with more edges than ``EDGES_PER_CYCLE``. The
+  bench covers them in the ``edges`` run, with six-edge boxes and boxes with
+  a count of 7.
 - Full sizes. The queues, the intake and the done count are scaled down as
   in the table above. The test bound was measured at 2, 3 and 4 records and
   is extrapolated to 64.

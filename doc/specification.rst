@@ -131,8 +131,8 @@ in x and the same in y, with ``S = 16·2^L``. It passes edge k when the edge
 function at its most favourable corner is non-negative: the corner takes
 ``x = tx·S + S - 1`` when A >= 0 and ``x = tx·S`` otherwise, and y the same
 with B. A texel is visible when it passes every edge in use, lies in the
-texel rectangle, and ``zmin <= depth``. A box is visible when any of its
-texels is visible.
+texel rectangle, and ``zmin <= depth``. ``zmin`` and the texel depths are
+unsigned 16-bit values. A box is visible when any of its texels is visible.
 
 Edge values. Dispatch works out, for each edge, E0 = the edge function at
 the most favourable corner of texel (4·bx0, 4·by0). Because
@@ -164,14 +164,16 @@ evaluators test in one cycle; it is 5 in this design (see Sizes). A block
 whose box uses more edges than ``EDGES_PER_CYCLE`` takes two passes over one
 bank read, so a hexagonal silhouette costs two cycles a block.
 
-The walker visits this tile's blocks of the box row by row, from the top
-left, one bank read a cycle, and starts the next box in the cycle after the
-last block of the previous one. It issues no read in a cycle after
-``bank_stall`` was high, because a block update owns the bank then. Every
-read carries a 3-bit box sequence number and a last-block flag. A sequence
-bit alone is not enough: with one-block boxes up to four boxes are between
-the walker and the depth compare, and the walker must recognise the box that
-a visible result ends.
+The walker visits this tile's blocks of the box row by row, from the top left,
+one bank read a cycle, and starts the next box in the cycle after the last
+block of the previous one. It issues no read in a cycle after ``bank_stall``
+was high, because a block update owns the bank then. A tile reads its bank
+only in cycles without an update to it, so a stream of updates to one bank
+holds every box that covers that tile for as long as it lasts. Every read
+carries a 3-bit box sequence number and a last-block flag. A sequence bit
+alone is not enough: with one-block boxes up to four boxes are between the
+walker and the depth compare, and the walker must recognise the box that a
+visible result ends.
 
 A visible block ends only its own box. The tile sends that box's result at
 once, drops the box's reads that are still in flight, and stops the walker
@@ -214,9 +216,9 @@ draws ahead while dispatch is stalled. Two rules follow for the sender:
   that of the query before it, by less than 2,048.
 - While a query waits, the done count may lag its draw by up to 2,047 draws,
   and it must not lead the draw of a waiting query by 2,048 or more before the
-  intake has tested that query. The test comes within 64 cycles of the later
-  of two edges: the edge that accepted the query and the first edge that
-  sampled its draw complete.
+  intake has tested that query. The done count may lead the query's draw by
+  2,048 or more from the 64th edge after the later of two edges: the edge
+  that accepted the query and the first edge that sampled its draw complete.
 
 The ordering rules were model-checked before the intake, dispatch and retire
 RTL was written; the ordering model document gives what the models cover,
@@ -351,26 +353,29 @@ edge  stage
 ====  ==========================================================
 
 So ``pred_valid`` rises 16 cycles after the cycle in which the box was
-accepted, a latency of 16 against the bound of 18. The walker drives the bank
-address straight from its own register, so the tile needs one stage fewer
-than the plan's 17. The spare cycles leave room for one stage more during
-closure. The registered port inputs (see Clocks) add no stage: the box and
-update data registers keep their edges and only their gate enables change,
-and the intake's read rule issues the read at edge 3 because dispatch is
-empty.
+accepted (17 for a box with more edges than ``EDGES_PER_CYCLE``), a latency of
+16 against the bound of 18. The walker drives the bank address straight from
+its own register, so the tile needs one stage fewer than the plan's 17. The
+spare cycles leave room for one stage more during closure. The registered port
+inputs (see Clocks) add no stage: the box and update data registers keep their
+edges and only their gate enables change, and the intake's read rule issues
+the read at edge 3 because dispatch is empty.
 
 =============================  ==========================================
 measure                        specified value
 =============================  ==========================================
 block tests                    8 a cycle, less one for each block update,
-                               for silhouettes of up to 5 edges
+                               for silhouettes of up to 5 edges and
+                               updates spread evenly over the eight banks
 boxes                          1 a cycle, for boxes of up to eight blocks
                                spread across the tiles
-latency                        16 cycles, bound 18
+latency                        16 cycles (17 for a box with more edges
+                               than ``EDGES_PER_CYCLE``), bound 18
 bank operations                at least 7,600 per 1,000 cycles under full
                                load (8 x 4-block boxes, hidden, with
                                silhouettes of at most 5 edges and a block
-                               update every cycle)
+                               update every cycle, for updates spread
+                               evenly over the eight banks)
 eight-block boxes              at least 950 per 1,000 cycles
 =============================  ==========================================
 
@@ -420,10 +425,10 @@ port                   reached before                  now
                        MBIST request                   the taps, the pin itself only the D inputs
                                                        of ``box_ready``, ``upd_ready``,
                                                        ``pred_valid`` and the AXI readies
-``s_axi_awvalid``,     AXI protocol state gate,        protocol state (six flops) on the ungated
-``s_axi_wvalid``,      access and write data gates     ``aclk``; access gate opened by the write
-``s_axi_arvalid``                                      and read readies, write data gate by the
-                                                       write ready
+``s_axi_awvalid``,     AXI protocol state gate,        protocol state (seven flops) on the
+``s_axi_wvalid``,      access and write data gates     ungated ``aclk``; access gate opened by
+``s_axi_arvalid``                                      the write and read readies, write data
+                                                       gate by the write ready
 ``aresetn``            AXI reset, protocol state and   AXI reset register on the ungated ``aclk``;
                        read data gates                 the read data gate uses it
 tile ``bc_valid``      tile input register gate        opened by the tile's registered
@@ -498,10 +503,12 @@ effect is not defined). A ``MBIST_CTRL.START`` write is the exception, with
 the outcome given under Test. The core keeps running with its
 configuration.
 
-Both resets. When the core reset pipeline and the AXI reset are asserted
-together, the configuration registers take their defaults. At power-up
-``rst_n`` and ``aresetn`` must be low together for at least 8 ``clk``
-cycles.
+Both resets. The configuration registers take their defaults at every
+``clk`` edge at which tap 1 and the sampled AXI reset are both asserted.
+Each follows its pin by two ``clk`` edges, so the defaults are loaded when
+at least one ``clk`` edge samples ``rst_n`` and ``aresetn`` both low, and
+``SPAN`` is otherwise unchanged. At power-up ``rst_n`` and ``aresetn``
+must be low together for at least 8 ``clk`` cycles.
 
 Test
 ----
@@ -563,7 +570,10 @@ the intake macros keep their contents, and ``MBIST_STATUS`` reads as after
 any core reset (``RUNNING`` reads 0 from the edge after F). The pin itself
 stays out of the decision, because ``rst_n`` may reach only D inputs.
 
-A run ends within 3,000 cycles, with a fail flag for each macro. It writes
+A run issues one March operation a cycle on all 16 macros, the first (w0 at
+word 0) at edge W+4, with no gap between elements, 2,560 operations in all.
+The intake macros sit out the operations at words 64 to 255. A run ends
+within 3,000 cycles, with a fail flag for each macro. It writes
 every word of every macro and ends on the all-zeros background, so after a
 complete run every texel of the pyramid is 0 until the depth back end writes
 it again. A run ended by a core reset at W+4 or later has written every word

@@ -49,10 +49,10 @@ tile's before R12 (`runs/README.rst`).
 
 | target | goal | measured | from |
 |---|---|---|---|
-| bank operations per 1,000 cycles, full load | at least 7,600 | 8,002 | `signoff --only bench`, run `workload` |
+| bank operations per 1,000 cycles, full load | at least 7,600 | 7,971 (bank reads and updates inside the window only) | `signoff --only bench` on commit 141b48e, run `workload` |
 | eight-block boxes per 1,000 cycles | at least 950 | 1,000 | same, run `boxrate` |
 | box-to-predicate latency | at most 18 cycles | 16 | same, run `latency` |
-| random large boxes, bank operations per 1,000 cycles | recorded, no goal | 6,753 | same, run `workload` |
+| random large boxes, bank operations per 1,000 cycles | recorded, no goal | 6,727 | same, run `workload` |
 | bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 20, tile 28 / 19 | `signoff --only mutants`, CI rehearsal of commit b67d445 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
