@@ -40,7 +40,7 @@ signoff:
 	$(SIGNOFF) run signoff/opu_tile.toml -j $(JOBS) --record || status=1; \
 	$(SIGNOFF) run signoff/opu_top.toml -j $(JOBS) --record || status=1; \
 	$(MAKE) -k scan-shift-tile scan-shift-top xreset flat-timing clock-gates slvt-share \
-	  tile-utilization channels clock-skew macro-enables power-ratio ir-maps || status=1; \
+	  tile-utilization channels clock-skew clock-window macro-enables power-ratio ir-maps || status=1; \
 	exit $$status
 
 # Hand-off views of both levels from their final (ECO) databases: GDS, abstract

@@ -216,3 +216,32 @@ ir-maps-bad:
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-bad scan-shift-bad-hold xreset xreset-bad flat-timing flat-timing-bad \
   power-ratio power-ratio-bad ir-maps ir-maps-bad
+
+# window of the aclk port edge against clk's, within which the paths between
+# the two clocks meet setup and hold at the slow, typical and fast corners
+CLOCK_WINDOW_TILE_VIEWS ?= $(OPU_TILE_WORK)/abstract
+CLOCK_WINDOW_RUN = . $(OPU_TOP_VARS) && OPU_WINDOW_DB=$(FIGURE_TOP_DB) OPU_WINDOW_SPEF=$(FIGURE_TOP_SPEF) \
+  OPU_WINDOW_TILE_VIEWS=$(CLOCK_WINDOW_TILE_VIEWS) \
+  OPU_WINDOW_SRAM_LIBS="$(OPU_TOP_WORK)/lib/fakeram7_256x256.lib $(OPU_TOP_WORK)/lib/fakeregfile_64x64.lib" \
+  $(OPENROAD_EXE) -exit -no_init -threads 2 -log $$OPU_WINDOW_OUT/opu_top.log scripts/clock_window.tcl > /dev/null; \
+  status=$$?; grep "^clock-window" $$OPU_WINDOW_OUT/opu_top.log; exit $$status
+clock-window:
+	@mkdir -p $(FIGURES)/window
+	@export OPU_WINDOW_SDC=flow/opu_top/func.sdc OPU_WINDOW_OUT=$(FIGURES)/window; ( $(CLOCK_WINDOW_RUN) )
+
+# With clk and aclk declared asynchronous no path between them is timed, which
+# must fail.
+clock-window-bad:
+	@mkdir -p $(FIGURES)/window_bad
+	@( cat flow/opu_top/func.sdc && echo "set_clock_groups -asynchronous -group clk -group aclk" ) \
+	  > $(FIGURES)/window_bad/func_asynchronous.sdc
+	@export OPU_WINDOW_SDC=$(FIGURES)/window_bad/func_asynchronous.sdc OPU_WINDOW_OUT=$(FIGURES)/window_bad; \
+	if ( $(CLOCK_WINDOW_RUN) ); then \
+	  echo "clock_window passed clocks declared asynchronous"; exit 1; \
+	elif grep -q "FAIL .*: no setup path from clk to aclk" $(FIGURES)/window_bad/opu_top.log; then \
+	  echo "clock_window failed the bad case, as it must"; \
+	else \
+	  echo "clock_window failed the bad case, but not for want of a path"; exit 1; \
+	fi
+
+.PHONY: clock-window clock-window-bad

@@ -125,7 +125,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | `make top-eco` | the top's ECO on its routed database, a variant of its own whose results are the top's final ones: the grid built again from the grid script (stopping if anything below M8 differs), a register moved off a clock branch net, slew repair, hold buffers on setup misses made plain buffers, early clock gates clocked later within the port registers' window, setup repair by sizing, hold delay cells at the endpoints, scan-out port buffers, ports moved off supply shapes, and a route of the changed nets and their neighbours that may leave no more violations than the base route (run record `top_eco_01`) |
 | `make signoff` | every level to GDS, `signoff run` on each and the own checks (hours, outside CI) |
 | `make handoff` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make scan-shift-tile`, `scan-shift-top`, `xreset`, `flat-timing`, `clock-gates`, `slvt-share`, `tile-utilization`, `channels`, `clock-skew`, `macro-enables`, `power-ratio`, `ir-maps` | the own checks; each has a `-bad` twin that must fail, except `channels` |
+| `make scan-shift-tile`, `scan-shift-top`, `xreset`, `flat-timing`, `clock-gates`, `slvt-share`, `tile-utilization`, `channels`, `clock-skew`, `clock-window`, `macro-enables`, `power-ratio`, `ir-maps` | the own checks; each has a `-bad` twin that must fail, except `channels` |
 
 Each flow stage runs again only when the content of its inputs changes.
 `build/` holds every result and is never committed.
