@@ -3122,10 +3122,10 @@ module opu_tb;
   endtask
 
   // an access in the first aclk cycle after the AXI reset ends
-  task automatic access_after_axi_reset(input logic [31:0] span_value);
+  task automatic access_after_axi_reset(input logic [31:0] span_value, input string what = "an AXI reset");
     logic [31:0] data;
     axi_read(REG_SPAN, data);
-    if (data !== span_value) fail($sformatf("SPAN read %08h after an AXI reset, expected %08h", data, span_value));
+    if (data !== span_value) fail($sformatf("SPAN read %08h after %s, expected %08h", data, what, span_value));
     if (axi_last_start != axi_release_edge) fail("bench: read not offered in the first aclk cycle after the AXI reset");
     if (axi_last_taken - axi_last_start > 4) begin
       fail($sformatf("read taken %0d aclk cycles after it was offered, after an AXI reset", axi_last_taken - axi_last_start));
@@ -3206,6 +3206,30 @@ module opu_tb;
       aresetn = 1'b1;
       access_after_axi_reset(32'h0000_0305);
       expect_register(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a start offered in an AXI reset");
+    end
+
+    // A SPAN write whose readies rose just before aresetn fell is not taken,
+    // because the master drops its valids with the reset and the next edge
+    // samples aresetn low. The address and data stay on the bus. We try it
+    // with an even and an odd number of accesses since the previous reset.
+    for (int round = 0; round < 2; round++) begin
+      axi_reset(1);
+      if (round == 1) access_after_axi_reset(32'h0000_0305);
+      @(adrive_tick);
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_awaddr = REG_SPAN;
+      s_axi_wdata = 32'h0000_0606;
+      s_axi_wstrb = 4'hf;
+      s_axi_bready = 1'b1;
+      do @(adrive_tick); while (s_axi_awready !== 1'b1);
+      aresetn = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      @(adrive_tick);
+      aresetn = 1'b1;
+      access_after_axi_reset(32'h0000_0305, "a SPAN write withdrawn at an AXI reset");
     end
     pred_ready_percent = 100;
     wait_drained();
