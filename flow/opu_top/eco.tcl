@@ -520,6 +520,69 @@ proc opu_port_window {block cell step margin share} {
 opu_port_window $block BUFx4_ASAP7_75t_L 27 10 0.05
 opu_report "after later clocks for early port registers"
 
+# Wire on the new nets
+# A net that the ECO makes has no extracted parasitics, and the timer times it
+# as a bare wire. In FS1, chains of delay cells that the ECO read at +1.4 ps of
+# setup missed by 181.1 ps once routed, where each cell drives wire (an HB1xp67
+# at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps of slew), and legalization
+# moves cells that stood at one pin apart. So the new and resized cells are
+# legalized after each round, and each new net gets a load of its
+# half-perimeter wire and a fifth more for the route's detours, at the
+# platform's capacitance per um. Setup recovery then judges the cells with
+# that wire.
+proc opu_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::insts_before $name]
+        && [opu_footprint [lindex [dict get $::insts_before $name] 1]] eq [opu_footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 961 "Detailed placement failed ($message); again with a larger reach."
+    detailed_placement -max_displacement {400 100}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc opu_wire_loads {block} {
+  set corner [sta::find_scene slow]
+  # farads per metre to femtofarads per micron
+  set signal [expr {[est::wire_signal_capacitance $corner] * 1e9}]
+  set clock [expr {[est::wire_clk_capacitance $corner] * 1e9}]
+  set count 0
+  set longest 0
+  foreach net [$block getNets] {
+    if {[dict exists $::nets_before [$net getName]] || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $xs] < 2 || [llength $sta_net] != 1} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set per_um [expr {[$net getSigType] eq "CLOCK" ? $clock : $signal}]
+    set_load [expr {1.2 * $length * $per_um}] $sta_net
+    set longest [expr {max($longest, $length)}]
+    incr count
+  }
+  utl::info FLW 987 "$count new nets given their estimated wire ([format %.3f $signal] fF/um, clock [format %.3f $clock] fF/um), the longest [format %.1f $longest] um."
+}
 # Clock pins with slow edges
 # Sign-off holds every clock pin to 60 ps of slew at the typical corner. At
 # TN5's global route 76 pins were over it: MBIST registers beside the macros
@@ -603,6 +666,14 @@ proc opu_clock_slew_buffers {block cell limit reach} {
 }
 opu_clock_slew_buffers $block BUFx12f_ASAP7_75t_L 55 [ord::microns_to_dbu 15]
 opu_report "after clock slew buffers"
+
+# The buffers of the clock steps above are legalized now and their nets given
+# their wire, so that setup and hold repair see the registers below them
+# clocked as the route will clock them: with the new clock nets bare, the
+# capture clock of those registers reads early, which hides hold misses.
+opu_legalize
+opu_wire_loads $block
+opu_report "after the clock steps, legalized, new nets with estimated wire"
 
 # The clock trees' nets and buffers stay as they are: their arrivals were
 # balanced against the tiles' views, and a resized buffer would move a whole
@@ -900,30 +971,52 @@ proc opu_hold_path_pins {end} {
   }
   return $pins
 }
-proc opu_hold_round {margin setup_margin cells} {
+# Registers clocked through a net that this ECO made (the port-window and
+# clock-slew buffers) are clocked as the route will wire that net, which the
+# estimate above only approaches: in FS1, scan-chain links into MBIST registers
+# behind such buffers missed hold by 39.6 ps at the fast corner, where the ECO
+# had read +3.9 ps. Their inputs get 20 ps more hold margin; a scan input has
+# setup to spare for it.
+proc opu_reclocked_registers {block} {
+  set registers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $::nets_before [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[opu_is_flop $iterm]} {
+        dict set registers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $registers
+}
+proc opu_hold_round {margin setup_margin cells {guard_scale 1}} {
   set inserted 0
   set upstream 0
   set short {}
+  set reclocked [opu_reclocked_registers [ord::get_db_block]]
   # The paths go stale once the netlist changes, so their endpoints are named first.
   set names {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$margin + 20}]] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin direction] eq "input"} {
-      lappend names [get_full_name $pin]
+    if {[get_property $pin direction] ne "input"} continue
+    set need $margin
+    if {[dict exists $reclocked [get_full_name [get_cells -of_objects $pin]]]} {
+      set need [expr {$margin + 20}]
     }
+    lappend names [get_full_name $pin] $need
   }
-  foreach name $names {
+  foreach {name need} $names {
     set pin [get_pins $name]
-    if {[get_property $pin slack_min] >= $margin} continue
+    if {[get_property $pin slack_min] >= $need} continue
     set floor [expr {min($setup_margin, [get_property $pin slack_max])}]
-    set guard [expr {[opu_is_macro_pin $pin] ? 90 : 30}]
-    incr inserted [opu_hold_chain $pin $pin $margin $floor $guard $cells]
-    if {[get_property $pin slack_min] < $margin} {
-      lappend short $name
+    set guard [expr {$guard_scale * ([opu_is_macro_pin $pin] ? 90 : 30)}]
+    incr inserted [opu_hold_chain $pin $pin $need $floor $guard $cells]
+    if {[get_property $pin slack_min] < $need} {
+      lappend short $name $need
     }
   }
   set left 0
-  foreach name $short {
+  foreach {name need} $short {
     set end [get_pins $name]
     # the pins of the path are named before cells go in, as the path goes stale
     set ranked {}
@@ -931,14 +1024,14 @@ proc opu_hold_round {margin setup_margin cells} {
       lappend ranked [list $at [get_property [get_pins $at] slack_max]]
     }
     foreach entry [lsort -real -decreasing -index 1 $ranked] {
-      if {[get_property $end slack_min] >= $margin} break
-      incr upstream [opu_hold_chain $end [get_pins [lindex $entry 0]] $margin $setup_margin 30 $cells]
+      if {[get_property $end slack_min] >= $need} break
+      incr upstream [opu_hold_chain $end [get_pins [lindex $entry 0]] $need $setup_margin [expr {30 * $guard_scale}] $cells]
     }
-    if {[get_property $end slack_min] < $margin} {
+    if {[get_property $end slack_min] < $need} {
       incr left
     }
   }
-  utl::info FLW 971 "[llength $names] endpoints under the hold margin: $inserted delay cells at the endpoints, $upstream upstream on the paths of [llength $short] of them, $left still short."
+  utl::info FLW 971 "[expr {[llength $names] / 2}] endpoints under the hold margin ([dict size $reclocked] registers on clock nets of this ECO at 20 ps more): $inserted delay cells at the endpoints, $upstream upstream on the paths of [expr {[llength $short] / 2}] of them, $left still short."
 }
 # The delay cells on the worst path of each endpoint under $floor of setup
 # slack step down in size, nearest the endpoint first, and the smallest is
@@ -984,71 +1077,13 @@ proc opu_setup_recover {cells floor} {
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Wire on the new nets
-# A net that the ECO makes has no extracted parasitics, and the timer times it
-# as a bare wire. In FS1, chains of delay cells that the ECO read at +1.4 ps of
-# setup missed by 181.1 ps once routed, where each cell drives wire (an HB1xp67
-# at g_tile[3]'s addr_in[7] 5.17 fF, with 121.2 ps of slew), and legalization
-# moves cells that stood at one pin apart. So the new and resized cells are
-# legalized after each round, and each new net gets a load of its
-# half-perimeter wire and a fifth more for the route's detours, at the
-# platform's capacitance per um. Setup recovery then judges the cells with
-# that wire.
-proc opu_legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::insts_before $name]
-        && [opu_footprint [lindex [dict get $::insts_before $name] 1]] eq [opu_footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  if {[catch {detailed_placement} message]} {
-    utl::warn FLW 961 "Detailed placement failed ($message); again with a larger reach."
-    detailed_placement -max_displacement {400 100}
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-proc opu_wire_loads {block} {
-  set corner [sta::find_scene slow]
-  # farads per metre to femtofarads per micron
-  set signal [expr {[est::wire_signal_capacitance $corner] * 1e9}]
-  set clock [expr {[est::wire_clk_capacitance $corner] * 1e9}]
-  set count 0
-  set longest 0
-  foreach net [$block getNets] {
-    if {[dict exists $::nets_before [$net getName]] || [$net isSpecial]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {$ok} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $xs] < 2 || [llength $sta_net] != 1} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-    set per_um [expr {[$net getSigType] eq "CLOCK" ? $clock : $signal}]
-    set_load [expr {1.2 * $length * $per_um}] $sta_net
-    set longest [expr {max($longest, $length)}]
-    incr count
-  }
-  utl::info FLW 987 "$count new nets given their estimated wire ([format %.3f $signal] fF/um, clock [format %.3f $clock] fF/um), the longest [format %.1f $longest] um."
-}
-for {set round 1} {$round <= 2} {incr round} {
-  opu_hold_round $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $hold_cells
+# Each recovery takes out or shrinks delay cells that the wire has pushed over
+# setup, and leaves their endpoints short of hold again (FE2: -43.0 ps after
+# the first, -18.8 ps after the second). The third round places cells only
+# where twice the usual setup slack is left, so that its cells keep setup once
+# their wire is on.
+for {set round 1} {$round <= 3} {incr round} {
+  opu_hold_round $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $hold_cells [expr {$round == 3 ? 2 : 1}]
   opu_read_parasitics
   opu_legalize
   opu_wire_loads $block
@@ -1059,6 +1094,103 @@ for {set round 1} {$round <= 2} {incr round} {
   opu_wire_loads $block
   opu_report "after setup recovery $round, legalized, with the parasitics read again and the new nets' wire"
 }
+# slew behind the delay cells
+# The delay cells load the nets that they split, and a net that gains one keeps
+# its long wire: in FE2, 17 pins read over the limit after the rounds (the
+# worst 353.5 ps, on the update path's data outputs and the repair buffers
+# that feed delay cells). A second repair_design here (tried on the early
+# global-route database) placed its new buffers at tile pins, from where
+# legalization moved them up to 190 um away, and cost 56 ps of setup. The
+# driver of each pin over 90% of the limit is made stronger instead, in steps
+# of its own family (BUFx4 to BUFx4f, SDFHx1 to SDFHx2), up to three.
+proc opu_drive_of {master} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $master -> family whole part fast vt]} {
+    return ""
+  }
+  set value [expr {$whole + ($part eq "" ? 0 : "0.[string range $part 1 end]") + ($fast eq "f" ? 0.5 : 0)}]
+  return [list $family $vt $value]
+}
+proc opu_stronger {master} {
+  set drive [opu_drive_of $master]
+  if {$drive eq ""} {
+    return ""
+  }
+  lassign $drive family vt value
+  set best ""
+  foreach cell [get_lib_cells -quiet "*/${family}x*_ASAP7_75t_$vt"] {
+    set name [get_name $cell]
+    set other [opu_drive_of $name]
+    if {$other eq "" || [lindex $other 0] ne $family || [lindex $other 2] <= $value} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred} continue
+    if {$best eq "" || [lindex $other 2] < [lindex [opu_drive_of $best] 2]} {
+      set best $name
+    }
+  }
+  return $best
+}
+proc opu_slew_pins {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc opu_worst_slew {names} {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  return $worst
+}
+proc opu_slew_upsize {limit} {
+  set_max_transition [expr {0.9 * $limit}] [current_design]
+  # driver cell -> the pins over the limit on its net
+  set drivers {}
+  foreach name [opu_slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set driver $pin
+    if {[get_property $pin direction] ne "output"} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+    }
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
+  }
+  set resized 0
+  set left 0
+  dict for {cell pins} $drivers {
+    set inst [sta::sta_to_db_inst [get_cells $cell]]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    for {set step 0} {$step < 3 && [opu_worst_slew $pins] > 0.9 * $limit} {incr step} {
+      set stronger [opu_stronger [get_property [get_cells $cell] ref_name]]
+      if {$stronger eq ""} break
+      replace_cell [get_cells $cell] $stronger
+      incr resized
+    }
+    if {[opu_worst_slew $pins] > 0.9 * $limit} {
+      incr left
+    }
+  }
+  set_max_transition $limit [current_design]
+  utl::info FLW 991 "[dict size $drivers] drivers of pins over [format %.0f [expr {0.9 * $limit}]] ps of slew: $resized steps up, $left still over."
+}
+opu_slew_upsize 320
+opu_read_parasitics
+opu_legalize
+opu_wire_loads $block
+opu_report "after stronger drivers for slew"
+
 foreach inst $clock_buffers {
   $inst setDoNotTouch 0
 }
