@@ -174,13 +174,19 @@ top-views: $(OPU_TOP_VIEWS_FROM)
 # net's wires removed too. The list is emptied when a run starts, so that no
 # run carries another's pins (TE7 began with three), and then takes the pins
 # of flow/opu_top/eco_reroute.txt, which lost their access in earlier runs of
-# the same ECO.
+# the same ECO. The ECO runs twice: the second pass starts from the first
+# pass's routed and extracted database, so that it repairs with the wire that
+# the router gave the first pass's cells (FS2, the sign-off of the first pass
+# alone, read setup -85.0 ps where the pass had read +4.4 ps, on MBIST paths
+# into the banks through its delay cells).
 OPU_TOP_ECO_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/eco
 OPU_TOP_ECO_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/eco/vars.sh
 OPU_TOP_ECO_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_4_eco.log
 OPU_TOP_ECO_GRID := $(OPU_TOP_ECO_RESULTS)/5_3_grid.odb
 OPU_TOP_ECO_GRID_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_3_grid.log
 OPU_TOP_ECO_REROUTE := $(OPU_TOP_WORK)/reports/asap7/opu_top/eco/drt_1231_pins.txt
+OPU_TOP_ECO_LOG2 := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_5_eco_2.log
+OPU_TOP_ECO_PASS1 := $(OPU_TOP_ECO_RESULTS)/pass1
 top-eco: top-final
 	@mkdir -p $(OPU_TOP_ECO_RESULTS) $(dir $(OPU_TOP_ECO_LOG)) $(OPU_TOP_WORK)/reports/asap7/opu_top/eco
 	@$(OPU_TOP_ORFS) FLOW_VARIANT=eco vars > /dev/null
@@ -193,19 +199,26 @@ top-eco: top-final
 	  grep -v '^#' flow/opu_top/eco_reroute.txt > $(OPU_TOP_ECO_REROUTE) || true; \
 	  start=$$(date +%s); \
 	  cp flow/opu_top/eco_grid.tcl flow/opu_top/eco.tcl $(dir $(OPU_TOP_ECO_LOG)); \
-	  ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$(OPU_TOP_RESULTS) OPU_ECO_DB=$(OPU_TOP_ECO_GRID) && \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_ECO_GRID_LOG) $(dir $(OPU_TOP_ECO_LOG))eco_grid.tcl > /dev/null ) || \
-	    { tail -20 $(OPU_TOP_ECO_GRID_LOG); exit 1; }; \
-	  for attempt in 1 2 3; do \
-	    ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$(OPU_TOP_RESULTS) OPU_ECO_DB=$(OPU_TOP_ECO_GRID) OPU_ECO_BASE_DRC=$(OPU_TOP_REPORTS)/5_route_drc.rpt OPU_ECO_REROUTE=$(OPU_TOP_ECO_REROUTE) && \
-	      $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_ECO_LOG) $(dir $(OPU_TOP_ECO_LOG))eco.tcl > /dev/null ) && break; \
-	    cp $(OPU_TOP_ECO_LOG) $(OPU_TOP_ECO_LOG).$$attempt; \
-	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(OPU_TOP_ECO_LOG)); \
-	    if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -20 $(OPU_TOP_ECO_LOG); exit 1; fi; \
-	    echo "$$pins" >> $(OPU_TOP_ECO_REROUTE); \
-	    echo "opu_top eco: DRT-1231 on $$pins, running the session again"; \
+	  for pass in 1 2; do \
+	    if [ $$pass = 1 ]; then base=$(OPU_TOP_RESULTS); drc=$(OPU_TOP_REPORTS)/5_route_drc.rpt; log=$(OPU_TOP_ECO_LOG); \
+	    else base=$(OPU_TOP_ECO_PASS1); drc=$$base/5_route_drc.rpt; log=$(OPU_TOP_ECO_LOG2); \
+	      mkdir -p $$base && cp $(OPU_TOP_ECO_RESULTS)/6_final.odb $(OPU_TOP_ECO_RESULTS)/6_final.spef $$base/ && \
+	      cp $(OPU_TOP_WORK)/reports/asap7/opu_top/eco/5_route_drc.rpt $$base/ || exit 1; fi; \
+	    ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$$base OPU_ECO_DB=$(OPU_TOP_ECO_GRID) && \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_ECO_GRID_LOG).$$pass $(dir $(OPU_TOP_ECO_LOG))eco_grid.tcl > /dev/null ) || \
+	      { tail -20 $(OPU_TOP_ECO_GRID_LOG).$$pass; exit 1; }; \
+	    for attempt in 1 2 3; do \
+	      ( . $(OPU_TOP_ECO_VARS) && export OPU_ECO_BASE=$$base OPU_ECO_DB=$(OPU_TOP_ECO_GRID) OPU_ECO_BASE_DRC=$$drc OPU_ECO_REROUTE=$(OPU_TOP_ECO_REROUTE) && \
+	        $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $$log $(dir $(OPU_TOP_ECO_LOG))eco.tcl > /dev/null ) && break; \
+	      cp $$log $$log.$$attempt; \
+	      pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	      if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -20 $$log; exit 1; fi; \
+	      echo "$$pins" >> $(OPU_TOP_ECO_REROUTE); \
+	      echo "opu_top eco pass $$pass: DRT-1231 on $$pins, running the session again"; \
+	    done; \
+	    $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
+	    echo "opu_top eco pass $$pass: $$(( $$(date +%s) - start )) s"; \
 	  done; \
-	  $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
 	  echo "$$key" > $(OPU_TOP_KEYS)/eco.key; \
 	  echo "opu_top eco: $$(( $$(date +%s) - start )) s"; \
 	fi

@@ -601,6 +601,7 @@ proc opu_is_clock_sink {iterm} {
 }
 proc opu_clock_slew_buffers {block cell limit reach} {
   set count 0
+  set serial 0
   set pins 0
   set nets {}
   foreach net [$block getNets] {
@@ -645,7 +646,12 @@ proc opu_clock_slew_buffers {block cell limit reach} {
         set worst [expr {max($worst, $slew)}]
       }
       set n [llength $group]
-      set name eco_clock_slew_$count
+      # a second pass finds the first pass's buffers in place
+      while {[$block findInst eco_clock_slew_$serial] ne "NULL"} {
+        incr serial
+      }
+      set name eco_clock_slew_$serial
+      incr serial
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       set buffered [odb::dbNet_create $block ${name}_net]
       $buffered setSigType CLOCK
