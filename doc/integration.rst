@@ -44,20 +44,18 @@ file                    contents
 ``LEVEL_shift.sdc``     scan shift constraints
 ======================  ======================================================
 
-The hand-off views of the current design have not been built yet. The last
-hand-off that was read back came from TE7 and the tile of run E1, both on
-the frozen RTL:
+The hand-off of the current design was built from run F3 (the tile's ECO
+and the top's second ECO pass FE4) and read back in OpenROAD:
 
 ========  ================  ===========  ================================
 level     LEF outline (um)  signal pins  Liberty (slow, typical, fast)
 ========  ================  ===========  ================================
-opu_tile  93.96 x 93.96     710          710 pins, 1,356 arc sets each
+opu_tile  90.72 x 90.72     686          686 pins, 1,356 arc sets each
 opu_top   425 x 300         899          899 pins, 1,647 arc sets each
 ========  ================  ===========  ================================
 
-On the current design the tile is 90.72 um square and has 686 signal ports,
-24 fewer than E1's, because the broadcast payload is now 400 bits wide
-(RTL). The top keeps its 899 pins (``make channels`` in F1).
+The top is not signed off (see the README), so these views describe a
+layout with the misses listed in ``signoff/pending``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -131,13 +129,25 @@ every corner. The block's views hide the paths between the two clocks
 inside the unit, so the chip's timing cannot see them. An ``aclk`` edge
 that reaches its port later than the ``clk`` edge costs hold on the
 ``clk`` to ``aclk`` crossings, and an earlier one costs hold on the
-``aclk`` to ``clk`` crossings. With both port edges together, TS3 read the
-``clk`` to ``aclk`` hold 3.0 ps short at the slow corner (``u_control``'s
-response data into the AXI read data). FS1 reports no hold miss at the slow
-corner, but the crossing slacks of FE1 have not been read, so the skew that
-the chip may leave between the two port edges is not yet known. Until it
-is, the two edges must arrive together as closely as the chip's tree
-allows.
+``aclk`` to ``clk`` crossings. ``make clock-window`` reads the setup and
+hold slacks of the paths between the two clocks in both directions at the
+slow, typical and fast corners, in the functional mode with the extracted
+parasitics, and derives the window of the ``aclk`` port edge against the
+``clk`` port edge within which all of them hold. On the current layout (run
+FE4, the top's second ECO pass of run F3) the window is:
+
+=======  ==============================  ==============================
+corner   ``aclk`` edge at least (ps)     ``aclk`` edge at most (ps)
+=======  ==============================  ==============================
+slow     53.3 before ``clk``             50.2 after ``clk``
+typical  33.2 before                     27.6 after
+fast     18.0 before                     11.4 after
+=======  ==============================  ==============================
+
+The chip must therefore bring the ``aclk`` port edge between 18.0 ps before
+and 11.4 ps after the ``clk`` port edge at every corner. The fast corner
+sets both ends, through hold on the ``aclk`` to ``clk`` paths (18.0 ps) and
+on the ``clk`` to ``aclk`` paths (11.4 ps).
 
 Inside the unit the ``aclk`` tree is built to ``clk``'s insertion at both
 corners, so that the crossings see only the 2:1 period ratio. Insertion

@@ -43,6 +43,7 @@ R12    after      90.72    routed      +1.5       0       -2.3      not kept    
 R12    after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       tile_route_04
 F1     after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       top_eco_02
 F2     after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       rebuild_01
+F3     after      90.72    ECO         +14.4      0       +6.1      4,523        58.1%       rebuild_02
 =====  =========  =======  ==========  =========  ======  ========  ===========  ==========  ===========
 
 The first synthesis and the choice of ``EDGES_PER_CYCLE`` are in
@@ -130,6 +131,11 @@ F2      window     F2 ECO       tree        -79.4      -2,638     -20.5      not
 F2      window     F2 ECO       global rt.  -97.0      -6,485     -21.9      not kept     not kept    rebuild_01
 F2      window     F2 ECO       routed      -111.0     -4,704     -25.5      not kept     not kept    rebuild_01
 FE2     window     F2 ECO       ECO         stopped    none       none       not read     not read    top_eco_04
+F3      AXI order  F3 ECO       tree        -54.0      -341       -27.4      not kept     not kept    rebuild_02
+F3      AXI order  F3 ECO       global rt.  -58.1      -1,602     -30.2      not kept     not kept    rebuild_02
+F3      AXI order  F3 ECO       routed      -71.0      -1,389     -38.0      not kept     not kept    rebuild_02
+FE3     AXI order  F3 ECO       ECO         -85.0      -3,846     -3.8       not read     not read    rebuild_02
+FE4     AXI order  F3 ECO       ECO 2nd     -28.1      -58        +0.1       6,627.9       not read    rebuild_02
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -186,3 +192,7 @@ F1's and TN7's figures, and its routed row is the ECO's first reading, with
 the typical corner added. FE2, the ECO on it, read setup +1.4 ps and hold
 -18.8 ps before its route and was stopped in the route with the session
 (top_eco_04).
+F3 is the rebuild of both levels from an empty ``build/`` with the AXI slave's
+read order (rebuild_02), 14 threads for the top; its routed row is the ECO's
+first reading. FE3 is the ECO's first pass (its row is sign-off FS2), FE4 the
+second pass on FE3's routed database (sign-off FS3).

@@ -8,27 +8,22 @@ front of the depth already in the hierarchical depth pyramid, and returns a
 (`opu_top`) that holds intake, dispatch, retire, the block update path,
 AXI4-Lite control, MBIST and all 16 SRAM macros.
 
-![routed top F2: control column on the west, the spine with its eight banks across the middle, tiles above and below as outlines](runs/top_routed_f2.png)
+![routed top F3 after its ECO: control column on the west, the spine with its eight banks across the middle, tiles above and below as outlines](runs/top_routed_f3.png)
 
 The design is **not signed off** as a whole.
 
-- The tile is signed off. T13, its full sign-off (with `--record`) on run
-  F2, the tile rebuilt from an empty `build/` at commit c8ec7fd, ends in
-  SIGNOFF PASS with the figures of T12 (run R12's ECO, 90.72 um outline).
-- The top is routed and its ECO routed clean (FE1, commit 0a42449), but its
-  sign-off FS1 ends in SIGNOFF FAIL: setup -181.1 ps and hold -39.6 ps on
-  paths through the ECO's hold delay cells, 14 slew pins and 8 port
-  registers outside the clock window (`runs/top_eco_03.rst`,
-  `signoff/pending`).
-- The ECO has since been changed at those causes (`runs/top_eco_04.rst`):
-  its new nets are timed with their estimated wire after legalization,
-  early port registers are clocked later, and the typical corner is timed
-  too. Its first run on F2's routed top (FE2, commit 05bd982) read setup
-  +1.4 ps and hold -18.8 ps before its route, with 17 pins over the slew
-  limit. Its route was stopped before it finished, so there is no sign-off
-  of it.
-- `make signoff` has not run end to end in one go. It takes about ten hours
-  of runs (F2's stage times in `runs/rebuild_01.rst`, FE1's ECO 10,895 s).
+- Run F3 rebuilt both levels from an empty `build/` with the targets of
+  `make signoff`, the top with the AXI read order of commit 141b48e
+  (`runs/rebuild_02.rst`). The tile's sign-off T14 ends in SIGNOFF PASS
+  with T13's layout figures.
+- The top's ECO now runs twice, the second pass on the first pass's routed
+  and extracted database. FS3, the top's sign-off of the second pass (FE4),
+  ends in SIGNOFF FAIL: setup -28.1 ps on 7 endpoints from the `upd_data`
+  ports, one slew pin at 322 ps, and a VSS drop of 1.73% against 1.6%.
+  Hold is met in both modes at every corner, and so are the port
+  registers' window and clock slew.
+- The window of the `aclk` port edge against the `clk` port edge on FE4 is
+  18.0 ps before to 11.4 ps after (integration notes, Clocks).
 
 Every sign-off miss stands with its figure in `signoff/pending`, the open
 points of each run at the end of its record in `runs/`, and the limitations
@@ -39,11 +34,12 @@ notes.
 
 Figures come from the runs named in the last column, and "not run" means
 that no run has measured it yet. Sign-off runs are `signoff run` 1.6d, full
-runs with `--record` unless the row says otherwise. T13 is the tile's, on
-run F2, the tile rebuilt from an empty `build/` at commit c8ec7fd; its
-figures equal those of T12 on run R12's ECO (commit 42e2638). FS1 is the
-top's, on FE1, the top's ECO in the fresh-clone build F1 (commit 0a42449),
-and FE1 also marks the project's own checks on that build. TS1 to TS3 are
+runs with `--record` unless the row says otherwise. T14 is the tile's, on
+run F3, both levels rebuilt from an empty `build/` (commit 9e338c3); its
+layout figures equal those of T13 (F2, commit c8ec7fd) and T12. FS3 is the
+top's, on FE4, the second pass of the top's ECO in F3 (commit 1aa8d98), and
+FS2 the top's on FE3, the first pass alone; FE4 also marks the project's own
+checks on that build. FS1 is the top's on FE1 (commit 0a42449), TS1 to TS3
 the top's runs on the frozen RTL (commit 7c0a773 for TS3), and S1 to S5 the
 tile's before R12 (`runs/README.rst`).
 
@@ -56,31 +52,32 @@ tile's before R12 (`runs/README.rst`).
 | bench runs | all pass | 12 of 12 at both levels; gate-level 24 of 24 at both levels | `signoff --only bench`; S4 and TS1 `gatesim` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | top 29 / 20, tile 28 / 19 | `signoff --only mutants`, CI rehearsal of commit b67d445 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.5% (top) | `signoff --only coverage` |
-| tile cells (synthesized) | about 26,000 | 25,633 | T13 `synth_cells` (c8ec7fd) |
-| top cells of its own (synthesized) | about 17,000 | 31,037 (frozen RTL, TS1: 29,892) | FS1 `synth_cells` (0a42449) |
-| tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T13 (c8ec7fd), T12 (S4) |
-| tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T13 (T11) |
-| top setup / hold WNS, extracted, every mode and corner | not negative | -181.1 / -39.6 ps (271 setup endpoints at the slow corner; 26 hold endpoints at the fast and 1 at the typical), through the ECO's hold delay cells (`runs/top_eco_03.rst`); TS3 on the frozen RTL -108.6 / -3.4 ps | FS1 (0a42449), TS3 |
-| top slew, port buffers, port registers near the mean | met | 14 slew pins at the slow corner, 6 at the typical and fast ones; clock slew met; scan-out ports buffered; 8 of 833 port registers outside the window (TS3: 3 and 6 pins, 1 clock pin) | FS1 (0a42449), TS3 |
-| top global-route overflow | none | 2 gcell edges over capacity on M4, and the detailed route ends with no violation (TC4 on the 7 um intake channel: 117 gcell-tracks) | F2 (c8ec7fd), TN7, F1 |
-| tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T13 (c8ec7fd) |
-| top DRC, LVS, equivalence | clean | clean (TS3 on the frozen RTL clean too; TS2: one short at a scan-out port on a VSS strap) | FS1 (0a42449), TS3, TS2 |
-| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization` on F2 (c8ec7fd), R12's ECO and F1 |
-| tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T13 `die_area_um2` (c8ec7fd) |
+| tile cells (synthesized) | about 26,000 | 25,633 | T14 `synth_cells` (9e338c3) |
+| top cells of its own (synthesized) | about 17,000 | 31,060 (frozen RTL, TS1: 29,892) | FS3 `synth_cells` (1aa8d98) |
+| tile setup / hold WNS, extracted, every mode and corner | not negative | +14.4 / +6.1 ps at the 90.72 um outline (S4 at 93.96 um: +4.6 / +6.9 ps) | T14 (9e338c3), T12 (S4) |
+| tile slew, port buffers, port registers near the mean | met | met (T11 on R11: 94 of 680 port registers outside the window) | T14 (T11) |
+| top setup / hold WNS, extracted, every mode and corner | not negative | setup -28.1 ps (7 endpoints at the slow corner, `upd_data` ports into the update path's pin registers); hold met in both modes at every corner (FS2 on the first pass alone: -85.0 / -3.8 ps; FS1: -181.1 / -39.6 ps) | FS3 (1aa8d98), FS2, FS1 |
+| top slew, port buffers, port registers near the mean | met | 1 slew pin at the slow corner (wire13396/A, 322.0 ps); clock slew met; scan-out ports buffered; every port register inside the window (FS2: 1 of 833 outside, by 0.3 ps) | FS3 (1aa8d98), FS2 |
+| top global-route overflow | none | the box inputs' congestion as before (GRT-0115), and every detailed route ends with no violation | F3 (9e338c3), F2, TN7 |
+| tile DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of 36 of 100 windows) | T14 (9e338c3) |
+| top DRC, LVS, equivalence | clean | clean (DRC on sign-off's sample of windows; TS2: one short at a scan-out port on a VSS strap) | FS3 (1aa8d98), FS1 |
+| tile utilization after the keep-out | 58% | 58.1% routed (R6 at 93.96 um: 55.6%) | `make tile-utilization` on F3 (9e338c3) |
+| tile outline, aspect | aspect at most 1.2, at most 8,500 um2 | 90.72 x 90.72 um (8,230.1 um2) | `flow/opu_tile/config.mk`, T14 `die_area_um2` (9e338c3) |
 | channels between tiles | at most 12 um | 1.94 to 2.09 um | `make channels` on the placed top |
-| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.64% (7,108 of 7,134) | `make clock-gates` on the final netlists (FE1, 0a42449) |
-| SLVT share | at most 35% per level | tile 16.3%, top 4.9% (final netlists) | `make slvt-share` (FE1, 0a42449) |
-| SRAM enables without an access, idle and workload | none | none (before the RTL change after freeze: 3,382 unused reads per intake slice in the workload) | `make macro-enables` on the RTL of commit e9a5226 |
-| idle / partial-load power against full load | at most 15% / 30% | 8.0% / 16.9% of 85.3 mW (routed top and tile, extracted) | `make power-ratio` (TE7) |
-| static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share (TC5, before the grid change: unit 2.14%, 2.15%, top over its share) | `make ir-maps` (TE7) |
-| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top passes (TS3: VDD 1.24%, VSS 1.42%) | T13 (c8ec7fd), FS1 (0a42449), TS3 |
-| top power, sign-off workload | recorded | 113.8 mW (TS3 on the frozen RTL: 114.8 mW) | FS1 (0a42449), TS3 |
-| tile power, sign-off workload | recorded | 6.63 mW | T13 (c8ec7fd) |
-| scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,742 scan flops), final netlists | `make scan-shift-tile` on F2 (c8ec7fd), `make scan-shift-top` (FE1, 0a42449) |
+| flops behind clock gates | at least 95% | tile 99.95% (5,823 of 5,826), top 99.62% (7,108 of 7,135) | `make clock-gates` on the final netlists (FE4) |
+| SLVT share | at most 35% per level | tile 16.3%, top 5.5% (final netlists) | `make slvt-share` (FE4) |
+| SRAM enables without an access, idle and workload | none | none | `make macro-enables` (FE4) |
+| idle / partial-load power against full load | at most 15% / 30% | 8.0% / 16.9% of 85.3 mW (routed top and tile, extracted); not run on F3 | `make power-ratio` (TE7) |
+| static IR drop at 1.25 x full load | at most 3% per rail | unit VDD 1.59%, VSS 1.68%; tile 0.56% / 0.43%, top 1.53% / 1.68%, each within its share; not run on F3 | `make ir-maps` (TE7) |
+| IR drop in sign-off (its own workload) | tile 0.8%, top 1.6% | tile passes; top VDD passes, VSS 1.73% at the clock repair buffer wire13319 in the spine (FS1 passed; TS3: VDD 1.24%, VSS 1.42%) | T14 (9e338c3), FS3 (1aa8d98), FS1, TS3 |
+| top power, sign-off workload | recorded | 113.5 mW (FS1: 113.8 mW) | FS3 (1aa8d98), FS1 |
+| tile power, sign-off workload | recorded | 6.61 mW (the bench's workload since commit 141b48e; T13: 6.63 mW) | T14 (9e338c3) |
+| scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,743 scan flops), final netlists | `make scan-shift-tile` and `make scan-shift-top` on F3 and FE4 |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
-| four-state reset simulation | no unknown control output | both levels pass | `make xreset` |
-| flat timing across both levels | not negative | func setup -181.1 ps (slow), hold -39.6 ps (fast), the paths of FS1; shift mode not judged, its gated flops untimed (see `signoff/pending`) | `make flat-timing` (FE1, 0a42449) |
-| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at each level) | FS1 `gatesim` (0a42449), T13 |
+| four-state reset simulation | no unknown control output | both levels pass | `make xreset` (9e338c3) |
+| flat timing across both levels | not negative | func setup -107.0 ps (slow, broadcast wake register into g_tile[3]'s wake register), hold -14.0 ps (fast, `upd_data` into the pin registers); shift mode not judged, its gated flops untimed (see `signoff/pending`) | `make flat-timing` (FE4) |
+| MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at each level) | FS3 `gatesim` (1aa8d98), T14 |
+| window of the aclk port edge against clk's | recorded | 18.0 ps before to 11.4 ps after, set by the fast corner (FE3: 19.0 before to 9.9 after) | `make clock-window` (FE4) |
 
 The ordering models (`make model`) pass with three design runs, all covers
 reached and twelve planted faults caught (see the ordering model document).
