@@ -169,7 +169,10 @@ at 750.9 ps, the pin register is clocked at 636.9 ps, and the path holds
 the flow's ``hold14952`` (HB4xp67, 107.8 ps) and the second pass's
 ``eco_hold_21981`` (HB2xp67, 112.5 ps), which the fast corner's hold on
 the same ports asks for. ``signoff/pending`` now holds FS3's misses, the
-VSS drop among them; no sign-off has run with that list.
+VSS drop among them. A partial run with that list on FE4 (``--only
+slack,clocks,electrical,ir``, commit 795dced) reads slack, electrical and
+ir OPEN and clocks PASS, with no pending row left unused; no full sign-off
+has run with it.
 
 Own checks
 ----------
