@@ -6,18 +6,20 @@ ASAP7. It contains the eight ``opu_tile`` instances, each 90.72 um square,
 and all 16 SRAM macros. It runs on ``clk`` at 1.125 GHz and on ``aclk``, the
 same clock divided by two outside the unit.
 
-The tile is signed off. T12, the full sign-off of run R12's ECO at the
-90.72 um outline, ends in SIGNOFF PASS with setup +14.4 ps and hold
-+6.1 ps, and the fresh-clone build F1 repeats its figures. The top is not
-signed off. Its current result is FE1, the ECO of the routed top in F1, and
-its sign-off FS1 ends in SIGNOFF FAIL on setup, hold, slew and the port
-registers' clock window (see Known limitations). Every miss stands in
+The tile is signed off. T14, the full sign-off of the tile's ECO in run F3
+at the 90.72 um outline, ends in SIGNOFF PASS with setup +14.4 ps and hold
++6.1 ps. The top is not signed off. Its current result is FE4, the second
+pass of the top's ECO in F3, and its sign-off FS3 ends in SIGNOFF FAIL on
+setup, one slew pin and the VSS drop, with hold and the port registers'
+clock window met (see Known limitations). Every miss stands in
 ``signoff/pending`` with its figure.
 
 Each figure below names the run that made it. The top's runs named TC, TE
 and TS, and the tile's runs R6, E1 and S5, were made on the frozen RTL with
-the 93.96 um tile. The TN runs, R12, T12, F1, FE1 and FS1 are on the
-current RTL with the 90.72 um tile.
+the 93.96 um tile. The tile's runs from R12 on are on the current RTL. The
+top's runs TN, F1, FE1 and FS1 came before the AXI slave's read order
+changed, and only the top's runs of F3 (FE3, FE4, FS2 and FS3) are on the
+current RTL.
 
 Hand-off views
 --------------
@@ -162,7 +164,7 @@ figure                                         value                run
                                                445.2 ps fast
 ``aclk`` less ``clk`` registers' mean, global  -2.2 ps slow,        TN7
 route                                          -12.6 ps fast
-port registers' mean, extracted                726.3 ps slow        FS1
+port registers' mean, extracted                696.8 ps slow        FS3
 top registers, routed                          626.5 to 755.5 ps    TC5
                                                slow
 tile clock pins, routed                        349.1 to 388.5 ps    TC5
@@ -290,7 +292,8 @@ VSS    0.43%            1.68%            1.68%
 =====  ===============  ===============  ===============
 
 Sign-off's own IR check, at its workload with the bump sources, passes at
-both levels on the current design (T12 within 0.8%, FS1 within 1.6%). TS3
+the tile (T14, within 0.8%) and fails at the top on VSS (FS3, 1.73% against
+1.6%; VDD 1.45%). TS3
 read 1.24% (VDD) and 1.42% (VSS) at the top. All figures assume that every
 bump of both arrays is connected.
 
@@ -345,20 +348,22 @@ the chip team, because the keep-out has no tile pin.
 Known limitations
 -----------------
 
-- The top is not signed off. FS1 reads setup -181.1 ps at the slow corner
-  over 271 endpoints, from the MBIST registers into the banks' and intake
-  macros' pins through the ECO's hold delay cells, whose output nets the
-  ECO timed without wire. It reads hold -39.6 ps at the fast corner over 26
-  endpoints (update path registers into MBIST scan inputs) and -0.2 ps at
-  the typical corner on one. 14 pins exceed the 320 ps slew limit at the
-  slow corner, and 8 of 833 port registers lie outside 5% of the period
-  (44.4 ps) around the mean clock arrival, the worst by 50.5 ps. The ECO
-  itself had read +1.4 ps of setup and +3.9 ps of hold before its route.
-- The hand-off views of the current design have not been built. The pin
-  and arc counts above and the TE7 figures describe the frozen RTL.
-- Flat timing of FE1 with the tile reads the same worst paths as FS1. In
-  the shift mode it leaves 105,783 endpoints unconstrained, because OpenSTA
-  passes no clock through a clock gate whose test enable is held at 1.
+- The top is not signed off. FS3 reads setup -28.1 ps at the slow corner
+  over 7 endpoints, from the ``upd_data`` ports into the update path's pin
+  registers through hold cells that the fast corner's hold on the same
+  ports asks for. One pin, the input of a repair buffer, exceeds the 320 ps
+  slew limit at the slow corner (322.0 ps), and the VSS drop reads 1.73%
+  against the top's 1.6%. Hold is met in both modes at every corner, and
+  every port register lies within 5% of the period of the mean clock
+  arrival.
+- The TE7 power and IR figures describe the frozen RTL.
+- Flat timing of FE4 with the tile reads setup -107.0 ps at the slow corner
+  from the broadcast's wake register ``u_broadcast.g_column[3].wake_q[0]``
+  into ``g_tile[3]``'s wake register, a path that the tile's view hides
+  from sign-off, and hold -14.0 ps at the fast corner on ``upd_data`` into
+  the update path's pin registers. In the shift mode it leaves 105,783
+  endpoints unconstrained, because OpenSTA passes no clock through a clock
+  gate whose test enable is held at 1.
 - Timing the top with the tile's view read the tile's spine inputs up to
   14.6 ps better than flat timing, and TE7 missed hold by 7.7 ps from the
   broadcast payload into a north tile's box queue. The tile keeps 15 ps of

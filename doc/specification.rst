@@ -677,8 +677,8 @@ scales with current, so at full-load power the levels share 2.4%: 0.8% for the
 tile and 1.6% for the top. At 1.25 times full-load power ``make ir-maps`` on
 TE7 read 0.56% (VDD) and 0.43% (VSS) in the tile, 1.53% and 1.68% in the top
 and 1.59% and 1.68% for the unit, each within its share. The maps of the
-current design (FE1) have not been made yet, and sign-off's own IR check
-passes at both levels (T12, FS1).
+current design (FE4) have not been made, and sign-off's own IR check
+passes at the tile (T14) and fails at the top on VSS (FS3, 1.73%).
 
 SRAM power for IR analysis is an estimate, because the macro models are
 abstract: 3.5 mW for each bank and 1.0 mW for each intake macro at one access
@@ -790,8 +790,8 @@ widths.
 
 Clock insertion and skew carry no budget of their own and are recorded.
 Sign-off holds every port register within 5% of the period (44.4 ps) of the
-mean clock arrival, and FS1 finds 8 of 833 outside it, the worst 50.5 ps
-early. At the slow corner:
+mean clock arrival, and FS3 finds all 833 inside it, the farthest 43.1 ps
+late. At the slow corner:
 
 =============================================  ===================  =====
 figure                                         measured             run
@@ -800,7 +800,7 @@ figure                                         measured             run
                                                460.2 ps)
 ``aclk`` registers' mean, tree stage           718.6 ps (fast       TN7
                                                445.2 ps)
-port registers' mean, extracted                726.3 ps             FS1
+port registers' mean, extracted                696.8 ps             FS3
 top registers, routed                          626.5 to 755.5 ps,   TC5
                                                skew 129.0 ps
 tile clock pins, routed                        349.1 to 388.5 ps    TC5

@@ -113,7 +113,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 7 of 7 passing in 59 minutes in a fresh clone of commit ed69f0d with an empty `build/` and HOME, at low priority beside the tile's flow on 8 threads; the later commits change the top's ECO, the sign-off target, records and documents only |
+| `make test` | the CI checks (`.ci/run`): the four-state reset simulation and its bad case, lock, design, bench, coverage and mutants at both levels, the tile through placement with its constraint and floorplan checks, the top synthesized, placed and checked, and `signoff run --early` at both levels. 7 of 7 passing in 35 minutes in a fresh clone of commit 4f19200 with an empty `build/` and HOME, at low priority beside the layout flows; the later commits change the top's ECO stage (`make top-eco`, outside CI), records and documents only |
 | `make bench` | design and bench checks of both levels |
 | `make mutants` | the same with mutants |
 | `make model` | the ordering models (outside CI, about eight minutes) |
