@@ -157,8 +157,9 @@ def write_summary(args, sessions, hierarchical, sources):
     lines += ["top netlist  %s" % args.top_v, "top SPEF     %s" % args.top_spef,
               "tile netlist %s" % args.tile_v, "tile SPEF    %s" % args.tile_spef, ""]
 
-    header = "%-6s %-5s %10s %12s %9s %10s %14s %8s  %s" % (
-        "mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "unconstrained", "seconds", "result")
+    header = "%-6s %-5s %10s %12s %10s %9s %10s %9s %14s %8s  %s" % (
+        "mode", "corner", "setup WNS", "setup TNS", "setup fail", "hold WNS", "hold TNS", "hold fail",
+        "unconstrained", "seconds", "result")
     lines += [header, "-" * len(header)]
     failures = []
     for mode in MODES:
@@ -177,8 +178,9 @@ def write_summary(args, sessions, hierarchical, sources):
             if setup < 0 or hold < 0:
                 verdict = "FAIL"
                 failures.append("%s: negative slack (setup %.1f, hold %.1f)" % (name, setup, hold))
-            lines.append("%-6s %-6s %10.1f %12.1f %9.1f %10.1f %14s %8.0f  %s" % (
-                mode, corner, setup, float(figures["setup_tns_ps"][0]), hold, float(figures["hold_tns_ps"][0]),
+            lines.append("%-6s %-6s %10.1f %12.1f %10d %9.1f %10.1f %9d %14s %8.0f  %s" % (
+                mode, corner, setup, float(figures["setup_tns_ps"][0]), int(figures["setup_failing_endpoints"][0]),
+                hold, float(figures["hold_tns_ps"][0]), int(figures["hold_failing_endpoints"][0]),
                 figures["unconstrained_endpoints"][0], figures["seconds"], verdict))
 
     lines += ["", "Worst slack by level, flat against hierarchical (flat minus hierarchical)"]

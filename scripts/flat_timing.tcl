@@ -189,6 +189,8 @@ step "slack reported"
 foreach level {top tile} {
   set level_worst(max,$level) 1e30
   set level_worst(min,$level) 1e30
+  set level_failing(max,$level) 0
+  set level_failing(min,$level) 0
 }
 foreach pin [sta::endpoints] {
   set level [level_of $pin]
@@ -196,6 +198,9 @@ foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_$side]
     if {[string is double -strict $slack] && abs($slack) < 1e20 && $slack < $level_worst($side,$level)} {
       set level_worst($side,$level) $slack
+    }
+    if {[string is double -strict $slack] && abs($slack) < 1e20 && $slack < 0} {
+      incr level_failing($side,$level)
     }
   }
 }
@@ -206,6 +211,7 @@ foreach {side check} {max setup min hold} {
     }
     puts $results "${check}_wns_${level}_ps [ps $level_worst($side,$level)]"
   }
+  puts $results "${check}_failing_endpoints [expr {$level_failing($side,top) + $level_failing($side,tile)}]"
 }
 step "slack by level"
 

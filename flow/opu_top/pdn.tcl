@@ -25,6 +25,73 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Rail ends. A cell rail reaches the grid only where an M5 strap of its net lies
+# wholly over the rail, and the strap pair repeats every 5.4 um, so a row that
+# ends at a macro's halo or the control column's edge can leave its last few um
+# of rail fed from one side only: in F3, the bank channels' rails hung up to
+# 5.4 um past their last via (VSS, west edge of the channel east of bank 1),
+# and a 36 uW clock buffer there made the top's worst VSS drop. Each row end
+# whose rail of a net lies more than a quarter strap period from that net's
+# nearest joined strap gets one more strap of that net just inside the end.
+proc opu_rail_end_straps {period first width spacing clearance reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  # the regular straps' left edges, by net, within one period: VSS then VDD
+  # (pdngen keeps a strap of its own only this far from any other strap)
+  set pattern [dict create VSS $first VDD [expr {$first + $width + $spacing}]]
+  set ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ends [list [$box xMin] 1] [list [$box xMax] -1]
+  }
+  set taken {}
+  set added {}
+  foreach end [lsort -unique $ends] {
+    lassign $end edge inward
+    set x_end [expr {double($edge) / $dbu}]
+    foreach net {VSS VDD} {
+      # nearest regular strap of the net lying wholly inside the row from this end
+      set base [expr {$core_x + [dict get $pattern $net]}]
+      if {$inward > 0} {
+        set k [expr {int(ceil(($x_end - $base) / $period - 1e-9))}]
+      } else {
+        set k [expr {int(floor(($x_end - $width - $base) / $period + 1e-9))}]
+      }
+      set left [expr {$base + $k * $period}]
+      set reach_now [expr {$inward > 0 ? $left + $width / 2 - $x_end : $x_end - $left - $width / 2}]
+      if {$reach_now <= $reach} continue
+      # the first free place inward: clear of every regular strap and of straps added here
+      set left [expr {$inward > 0 ? $x_end + 0.1 : $x_end - 0.1 - $width}]
+      for {set step 0} {$step < 100} {incr step} {
+        set clash 0
+        foreach other [concat [dict values $pattern]] {
+          set o [expr {$core_x + $other + round(($left - $core_x - $other) / $period) * $period}]
+          foreach oo [list [expr {$o - $period}] $o [expr {$o + $period}]] {
+            if {$left < $oo + $width + $clearance - 1e-6 && $left + $width > $oo - $clearance + 1e-6} { set clash 1 }
+          }
+        }
+        foreach t $taken {
+          if {$left < $t + $width + $clearance - 1e-6 && $left + $width > $t - $clearance + 1e-6} { set clash 1 }
+        }
+        if {!$clash} break
+        set left [expr {$left + $inward * 0.024}]
+      }
+      lappend taken $left
+      lappend added [list $net $left]
+    }
+  }
+  return $added
+}
+set opu_rail_end_straps [opu_rail_end_straps 5.4 0.24 0.12 0.072 0.2 1.35]
+foreach strap $opu_rail_end_straps {
+  lassign $strap net left
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -nets $net \
+    -offset [expr {$left + 0.06 - $core_x}] -pitch $core_width -number_of_straps 1
+}
+utl::info FLW 996 "[llength $opu_rail_end_straps] M5 straps added at row ends."
+
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset 2.56 \
   -extend_to_boundary
 
