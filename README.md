@@ -75,7 +75,7 @@ tile's before R12 (`runs/README.rst`).
 | scan shift through every chain | all chains | tile 4 of 4 (5,826 scan flops), top 16 of 16 (53,743 scan flops), final netlists | `make scan-shift-tile` and `make scan-shift-top` on F3 and FE4 |
 | clock insertion and skew, slow corner | recorded (no budget) | tile registers 362.2 to 404.5 ps (skew 42.3 ps); top registers 626.5 to 755.5 ps (skew 129.0 ps), tile clock pins 349.1 to 388.5 ps, aclk skew 4.2 ps | `make clock-skew` (TC5) |
 | four-state reset simulation | no unknown control output | both levels pass | `make xreset` (9e338c3) |
-| flat timing across both levels | not negative | func setup -107.0 ps (slow, broadcast wake register into g_tile[3]'s wake register), hold -14.0 ps (fast, `upd_data` into the pin registers); shift mode not judged, its gated flops untimed (see `signoff/pending`) | `make flat-timing` (FE4) |
+| flat timing across both levels | not negative | func setup -107.0 ps (slow, 11 endpoints, the worst from the broadcast's wake register into g_tile[3]'s wake register, a path that the tile's view hides from sign-off), hold -14.0 ps (fast, 157 endpoints, `upd_data` into the pin registers); shift mode not judged, its gated flops untimed (see `signoff/pending`) | `make flat-timing` (FE4) |
 | MBIST on the final netlist | passes | passes (gate-level bench, 24 of 24 at each level) | FS3 `gatesim` (1aa8d98), T14 |
 | window of the aclk port edge against clk's | recorded | 18.0 ps before to 11.4 ps after, set by the fast corner (FE3: 19.0 before to 9.9 after) | `make clock-window` (FE4) |
 
