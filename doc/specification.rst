@@ -669,16 +669,18 @@ VDD bumps sit at (50i, 50j) um and VSS bumps at (50i + 25, 50j + 25) um from
 the die's lower-left corner, over the whole unit, tiles included. The tile
 grid has M1 and M2 rails and M5 and M6 straps, and the M6 straps are the
 tile's supply pins. The top grid has rails and M5/M6 straps where the top has
-cells, M7 straps joined to the tiles' M6 pins, and M8 horizontal and M9
-vertical straps over the whole die.
+cells, with one more M5 strap of a rail's net at each row end that would
+otherwise lie more than 1.35 um from that net's nearest joined strap, M7
+straps joined to the tiles' M6 pins, and M8 horizontal and M9 vertical
+straps over the whole die.
 
 The static IR-drop limit of 3% applies at 1.25 times full-load power. Drop
 scales with current, so at full-load power the levels share 2.4%: 0.8% for the
 tile and 1.6% for the top. At 1.25 times full-load power ``make ir-maps`` on
 TE7 read 0.56% (VDD) and 0.43% (VSS) in the tile, 1.53% and 1.68% in the top
 and 1.59% and 1.68% for the unit, each within its share. The maps of the
-current design (FE4) have not been made, and sign-off's own IR check
-passes at the tile (T14) and fails at the top on VSS (FS3, 1.73%).
+current design (FE6) have not been made, and sign-off's own IR check
+passes at both levels (T14; FS4, VDD 1.05% and VSS 1.09%).
 
 SRAM power for IR analysis is an estimate, because the macro models are
 abstract: 3.5 mW for each bank and 1.0 mW for each intake macro at one access
@@ -790,7 +792,7 @@ widths.
 
 Clock insertion and skew carry no budget of their own and are recorded.
 Sign-off holds every port register within 5% of the period (44.4 ps) of the
-mean clock arrival, and FS3 finds all 833 inside it, the farthest 43.1 ps
+mean clock arrival, and FS4 finds 21 of 833 outside it, the farthest 52.2 ps
 late. At the slow corner:
 
 =============================================  ===================  =====
@@ -800,7 +802,7 @@ figure                                         measured             run
                                                460.2 ps)
 ``aclk`` registers' mean, tree stage           718.6 ps (fast       TN7
                                                445.2 ps)
-port registers' mean, extracted                696.8 ps             FS3
+port registers' mean, extracted                690.5 ps             FS4
 top registers, routed                          626.5 to 755.5 ps,   TC5
                                                skew 129.0 ps
 tile clock pins, routed                        349.1 to 388.5 ps    TC5

@@ -136,6 +136,11 @@ F3      AXI order  F3 ECO       global rt.  -58.1      -1,602     -30.2      not
 F3      AXI order  F3 ECO       routed      -71.0      -1,389     -38.0      not kept     not kept    rebuild_02
 FE3     AXI order  F3 ECO       ECO         -85.0      -3,846     -3.8       not read     not read    rebuild_02
 FE4     AXI order  F3 ECO       ECO 2nd     -28.1      -58        +0.1       6,627.9       not read    rebuild_02
+F4      AXI order  F3 ECO       tree        -43.9      -133       -13.5      not kept     not kept    top_grid_01
+F4      AXI order  F3 ECO       global rt.  -40.8      -879       -36.3      not kept     not kept    top_grid_01
+F4      AXI order  F3 ECO       routed      -33.3      -365       -23.7      not kept     not kept    top_grid_01
+FE5     AXI order  F3 ECO       ECO         -97.0      -2,860     -35.0      not read     not read    top_grid_01
+FE6     AXI order  F3 ECO       ECO 2nd     -1.6       -1.6       +2.2       6,573.4      not read    top_grid_01
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -196,3 +201,8 @@ F3 is the rebuild of both levels from an empty ``build/`` with the AXI slave's
 read order (rebuild_02), 14 threads for the top; its routed row is the ECO's
 first reading. FE3 is the ECO's first pass (its row is sign-off FS2), FE4 the
 second pass on FE3's routed database (sign-off FS3).
+F4 is F3's top laid out again from its floorplan with the rail-end straps of
+the grid (top_grid_01), on F3's synthesis and tile, 14 threads; its routed
+row is the ECO's first reading. FE5 is its ECO's first pass (its row is the
+second pass's reading of FE5's extracted database, no sign-off), FE6 the
+second pass (sign-off FS4).
