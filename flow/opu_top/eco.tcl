@@ -673,6 +673,248 @@ proc opu_clock_slew_buffers {block cell limit reach} {
 opu_clock_slew_buffers $block BUFx12f_ASAP7_75t_L 55 [ord::microns_to_dbu 15]
 opu_report "after clock slew buffers"
 
+# Late port registers
+# Sign-off holds every port register within 5% of the period of its clock's
+# mean arrival, late as well as early. The tree builder's delay stages, the
+# clock gates' delays and the clock slew buffers above can leave port
+# registers after the window's end. Each late register's clock then comes
+# earlier by one buffer less on its own branch: the lowest buffer above it
+# that drives at most two pins and has only registers and clock gates below
+# hands its loads to its own driver and goes. A buffer that this ECO made is
+# kept, since it went in for slew or for a gate's enable. The step is taken
+# only where the port registers below stay inside the window's start, the
+# paths into the registers and gates below keep the setup margin, and the
+# clock pins below stay within the slew limit; it repeats while a late
+# register is left that such a step can move.
+proc opu_clock_below {net} {
+  set registers {}
+  set gates {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock]} {
+        return {}
+      } elseif {[string match BUF* $name] || [string match INV* $name]} {
+        set out [$inst findITerm Y]
+      } elseif {[string match ICG* $name]} {
+        lappend gates [$inst getName]
+        set out [$inst findITerm GCLK]
+      } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers [$inst getName]
+        continue
+      } else {
+        continue
+      }
+      if {[$out getNet] ne "NULL"} {
+        lappend front [$out getNet]
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+# the worst setup slack into a register's or a gate's data pins, in ps
+proc opu_data_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] in {CLK}} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc opu_late_candidate {ports mean window margin setup_margin slew_limit most buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} { return 0 }
+  set loads {}
+  foreach term [$out_net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  if {[llength $loads] < 1 || [llength $loads] > $most || [llength [$out_net getBTerms]]} { return 0 }
+  set below [opu_clock_below $out_net]
+  if {![llength $below]} { return 0 }
+  lassign $below registers gates
+  set step [expr {[lindex [opu_arrival [get_pins $buffer/Y]] 1] - [lindex [opu_arrival [get_pins $buffer/A]] 1]}]
+  # before: the window's start and the setup margin with the buffer's delay
+  set before {}
+  foreach register $registers {
+    set latency [lindex [opu_arrival [get_pins $register/CLK]] 1]
+    dict set before $register $latency
+    if {[dict exists $ports $register] && $latency - $step < $mean - $window + $margin} {
+      utl::info FLW 993 "$buffer: [llength $registers] registers, $register would come [format %.1f [expr {$mean - $latency + $step}]] ps before the mean; kept."
+      return 0
+    }
+  }
+  foreach name [concat $registers $gates] {
+    set slack [opu_data_slack $name]
+    if {$slack < $step + $setup_margin} {
+      utl::info FLW 993 "$buffer: [llength $registers] registers, setup into $name [format %.1f $slack] ps against a step of [format %.1f $step] ps; kept."
+      return 0
+    }
+  }
+  # the loads onto the buffer's input net, with its wire estimated
+  set in_name [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
+  set out_name [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
+  foreach load $loads {
+    disconnect_pin $out_name [get_pins $load]
+    connect_pin $in_name [get_pins $load]
+  }
+  set xs {}
+  set ys {}
+  foreach term [$in_net getITerms] {
+    lassign [$term getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  set per_um [expr {[est::wire_clk_capacitance [sta::find_scene slow]] * 1e9}]
+  set_load [expr {1.2 * $length * $per_um}] [get_nets $in_name]
+  # after: the window's start, setup and the clock pins' slew
+  set fault ""
+  foreach register $registers {
+    set pin [get_pins $register/CLK]
+    set latency [lindex [opu_arrival $pin] 1]
+    set slew [get_property $pin slew_max]
+    if {[dict exists $ports $register] && $latency < $mean - $window + $margin} {
+      set fault "$register [format %.1f [expr {$mean - $latency}]] ps before the mean"
+    } elseif {$slew > $slew_limit} {
+      set fault "$register's clock slew [format %.1f $slew] ps"
+    } elseif {[opu_data_slack $register] < $setup_margin} {
+      set fault "setup into $register [format %.1f [opu_data_slack $register]] ps"
+    }
+    if {$fault ne ""} break
+  }
+  foreach gate $gates {
+    if {$fault ne ""} break
+    set slew [get_property [get_pins $gate/CLK] slew_max]
+    if {$slew > $slew_limit} {
+      set fault "$gate's clock slew [format %.1f $slew] ps"
+    } elseif {[opu_data_slack $gate] < $setup_margin} {
+      set fault "setup into $gate [format %.1f [opu_data_slack $gate]] ps"
+    }
+  }
+  foreach load $loads {
+    if {$fault ne ""} break
+    set slew [get_property [get_pins $load] slew_max]
+    if {$slew > $slew_limit} {
+      set fault "$load's slew [format %.1f $slew] ps"
+    }
+  }
+  if {$fault ne ""} {
+    foreach load $loads {
+      disconnect_pin $in_name [get_pins $load]
+      connect_pin $out_name [get_pins $load]
+    }
+    set_load 0 [get_nets $in_name]
+    set ::opu_late_undone 1
+    utl::info FLW 993 "$buffer: [llength $registers] registers, taken out it would leave $fault; kept."
+    return 0
+  }
+  set register [lindex $registers 0]
+  set now [lindex [opu_arrival [get_pins $register/CLK]] 1]
+  utl::info FLW 992 "$buffer ([[$inst getMaster] getName], [format %.1f $step] ps) taken out: [llength $registers] registers and [llength $gates] gates below, $register from [format %.1f [dict get $before $register]] to [format %.1f $now] ps."
+  delete_instance [get_cells $buffer]
+  delete_net [get_nets $out_name]
+  return 1
+}
+proc opu_late_port_window {block margin setup_margin slew_limit share} {
+  set ports [opu_port_registers $block]
+  set means {}
+  set windows {}
+  foreach clock [get_clocks -quiet {clk aclk}] {
+    set clock_name [get_full_name $clock]
+    dict set means $clock_name [mean_clock_arrival $clock_name slow]
+    dict set windows $clock_name [expr {$share * [get_property $clock period]}]
+  }
+  set ::opu_late_undone 0
+  set taken 0
+  set tried {}
+  for {set round 0} {$round < 6} {incr round} {
+    set late {}
+    foreach name [dict keys $ports] {
+      set inst [$block findInst $name]
+      set clock_term [$inst findITerm CLK]
+      if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+      set arrival [opu_arrival [get_pins $name/CLK]]
+      if {![llength $arrival]} continue
+      lassign $arrival clock latency
+      if {$latency > [dict get $means $clock] + [dict get $windows $clock] - $margin} {
+        lappend late [list $name $clock $latency]
+      }
+    }
+    if {$round == 0} {
+      utl::info FLW 994 "[llength $late] port registers within $margin ps of the window's end or after it."
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 2 $late] {
+      lassign $entry name clock
+      set latency [lindex [opu_arrival [get_pins $name/CLK]] 1]
+      set mean [dict get $means $clock]
+      set window [dict get $windows $clock]
+      if {$latency <= $mean + $window - $margin} continue
+      # up the register's own branch to the lowest buffer that may go: first
+      # one that drives at most two pins, then one that drives more
+      foreach most {2 1000000} {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set done 0
+        while {[set driver [opu_clock_driver [lindex [$net getITerms] 0]]] ne ""} {
+          set master [[$driver getMaster] getName]
+          if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+          }
+          if {![string match BUF* $master]} break
+          set buffer [$driver getName]
+          if {![string match eco_* $buffer] && ![dict exists $tried $most,$buffer]} {
+            dict set tried $most,$buffer 1
+            if {[opu_late_candidate $ports $mean $window $margin $setup_margin $slew_limit $most $buffer]} {
+              set done 1
+              break
+            }
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+        if {$done} {
+          incr moved
+          break
+        }
+      }
+    }
+    incr taken $moved
+    if {!$moved} break
+  }
+  if {$::opu_late_undone} {
+    opu_read_parasitics
+  }
+  set left 0
+  foreach name [dict keys $ports] {
+    set arrival [opu_arrival [get_pins $name/CLK]]
+    if {![llength $arrival]} continue
+    lassign $arrival clock latency
+    if {$latency > [dict get $means $clock] + [dict get $windows $clock]} {
+      incr left
+    }
+  }
+  utl::info FLW 995 "$taken clock buffers taken out for late port registers, $left port registers after the window's end."
+}
+opu_late_port_window $block 10 5 50 0.05
+opu_report "after earlier clocks for late port registers"
+
 # The buffers of the clock steps above are legalized now and their nets given
 # their wire, so that setup and hold repair see the registers below them
 # clocked as the route will clock them: with the new clock nets bare, the
