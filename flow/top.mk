@@ -178,7 +178,12 @@ top-views: $(OPU_TOP_VIEWS_FROM)
 # pass's routed and extracted database, so that it repairs with the wire that
 # the router gave the first pass's cells (FS2, the sign-off of the first pass
 # alone, read setup -85.0 ps where the pass had read +4.4 ps, on MBIST paths
-# into the banks through its delay cells).
+# into the banks through its delay cells). The second pass's results are kept
+# in pass2/, and a last session (flow/opu_top/eco_vt.tcl) mends the endpoints
+# that its route leaves under the setup margin by threshold-voltage swaps in
+# place, with no routing, before ORFS writes the final views again. That stage
+# has a key of its own (the ECO's key and its script), so that a change to it
+# starts from pass2/ and does not run the passes again.
 OPU_TOP_ECO_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/eco
 OPU_TOP_ECO_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/eco/vars.sh
 OPU_TOP_ECO_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_4_eco.log
@@ -187,6 +192,11 @@ OPU_TOP_ECO_GRID_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_3_grid.log
 OPU_TOP_ECO_REROUTE := $(OPU_TOP_WORK)/reports/asap7/opu_top/eco/drt_1231_pins.txt
 OPU_TOP_ECO_LOG2 := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_5_eco_2.log
 OPU_TOP_ECO_PASS1 := $(OPU_TOP_ECO_RESULTS)/pass1
+OPU_TOP_ECO_PASS2 := $(OPU_TOP_ECO_RESULTS)/pass2
+OPU_TOP_VT_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_6_vt.log
+# setup margin of the swaps and the hold slack that they may not take the design under (ps)
+OPU_VT_SETUP_MARGIN ?= 5
+OPU_VT_HOLD_MARGIN ?= 3
 top-eco: top-final
 	@mkdir -p $(OPU_TOP_ECO_RESULTS) $(dir $(OPU_TOP_ECO_LOG)) $(OPU_TOP_WORK)/reports/asap7/opu_top/eco
 	@$(OPU_TOP_ORFS) FLOW_VARIANT=eco vars > /dev/null
@@ -219,8 +229,29 @@ top-eco: top-final
 	    $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
 	    echo "opu_top eco pass $$pass: $$(( $$(date +%s) - start )) s"; \
 	  done; \
+	  mkdir -p $(OPU_TOP_ECO_PASS2) && cp $(OPU_TOP_ECO_RESULTS)/6_final.odb $(OPU_TOP_ECO_RESULTS)/6_final.spef \
+	    $(OPU_TOP_ECO_RESULTS)/6_final.v $(OPU_TOP_ECO_RESULTS)/6_final.gds $(OPU_TOP_ECO_RESULTS)/6_1_fill.sdc $(OPU_TOP_ECO_PASS2)/ || exit 1; \
+	  rm -f $(OPU_TOP_KEYS)/vt.key; \
 	  echo "$$key" > $(OPU_TOP_KEYS)/eco.key; \
 	  echo "opu_top eco: $$(( $$(date +%s) - start )) s"; \
+	fi
+	@key=$$( (cat $(OPU_TOP_KEYS)/eco.key && sha256sum flow/opu_top/eco_vt.tcl | cut -d' ' -f1 && \
+	  echo "$(OPU_VT_SETUP_MARGIN) $(OPU_VT_HOLD_MARGIN)") | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(OPU_TOP_ECO_RESULTS)/6_final.gds ] && [ "$$key" = "$$(cat $(OPU_TOP_KEYS)/vt.key 2> /dev/null)" ]; then \
+	  echo "opu_top eco threshold-voltage stage: inputs unchanged, keeping 6_final.gds"; \
+	else \
+	  rm -f $(OPU_TOP_KEYS)/vt.key; \
+	  start=$$(date +%s); \
+	  [ -f $(OPU_TOP_ECO_PASS2)/6_final.odb ] || { echo "opu_top eco: no second pass in $(OPU_TOP_ECO_PASS2)"; exit 1; }; \
+	  cp $(OPU_TOP_ECO_PASS2)/6_1_fill.sdc $(OPU_TOP_ECO_RESULTS)/6_1_fill.sdc || exit 1; \
+	  ( . $(OPU_TOP_ECO_VARS) && export OPU_VT_BASE=$(OPU_TOP_ECO_PASS2) OPU_VT_SETUP_MARGIN=$(OPU_VT_SETUP_MARGIN) \
+	      OPU_VT_HOLD_MARGIN=$(OPU_VT_HOLD_MARGIN) && \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_VT_LOG) flow/opu_top/eco_vt.tcl > /dev/null ) || \
+	    { tail -20 $(OPU_TOP_VT_LOG); exit 1; }; \
+	  grep "FLW-095[47]" $(OPU_TOP_VT_LOG); \
+	  $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
+	  echo "$$key" > $(OPU_TOP_KEYS)/vt.key; \
+	  echo "opu_top eco threshold-voltage stage: $$(( $$(date +%s) - start )) s"; \
 	fi
 	@ls -l $(OPU_TOP_ECO_RESULTS)/6_final.odb $(OPU_TOP_ECO_RESULTS)/6_final.gds \
 	  $(OPU_TOP_ECO_RESULTS)/6_final.v $(OPU_TOP_ECO_RESULTS)/6_final.spef
