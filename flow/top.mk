@@ -181,9 +181,12 @@ top-views: $(OPU_TOP_VIEWS_FROM)
 # into the banks through its delay cells). The second pass's results are kept
 # in pass2/, and a last session (flow/opu_top/eco_vt.tcl) mends the endpoints
 # that its route leaves under the setup margin by threshold-voltage swaps in
-# place, with no routing, before ORFS writes the final views again. That stage
-# has a key of its own (the ECO's key and its script), so that a change to it
-# starts from pass2/ and does not run the passes again.
+# place, and the pins that it leaves within the slew margin of the limit by a
+# faster flavour of their driver or else a twin of it for its farther loads,
+# routing only the nets that a twin changes, before ORFS writes the final
+# views again. That stage has a key of its own (the ECO's key, its script and
+# its margins), so that a change to it starts from pass2/ and does not run the
+# passes again.
 OPU_TOP_ECO_RESULTS := $(OPU_TOP_WORK)/results/asap7/opu_top/eco
 OPU_TOP_ECO_VARS := $(OPU_TOP_WORK)/objects/asap7/opu_top/eco/vars.sh
 OPU_TOP_ECO_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_4_eco.log
@@ -197,6 +200,9 @@ OPU_TOP_VT_LOG := $(OPU_TOP_WORK)/logs/asap7/opu_top/eco/5_6_vt.log
 # setup margin of the swaps and the hold slack that they may not take the design under (ps)
 OPU_VT_SETUP_MARGIN ?= 5
 OPU_VT_HOLD_MARGIN ?= 3
+# the slew limit that sign-off holds every pin to, and the margin under it that the stage keeps (ps)
+OPU_VT_SLEW_LIMIT ?= 320
+OPU_VT_SLEW_MARGIN ?= 5
 top-eco: top-final
 	@mkdir -p $(OPU_TOP_ECO_RESULTS) $(dir $(OPU_TOP_ECO_LOG)) $(OPU_TOP_WORK)/reports/asap7/opu_top/eco
 	@$(OPU_TOP_ORFS) FLOW_VARIANT=eco vars > /dev/null
@@ -230,13 +236,14 @@ top-eco: top-final
 	    echo "opu_top eco pass $$pass: $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	  mkdir -p $(OPU_TOP_ECO_PASS2) && cp $(OPU_TOP_ECO_RESULTS)/6_final.odb $(OPU_TOP_ECO_RESULTS)/6_final.spef \
-	    $(OPU_TOP_ECO_RESULTS)/6_final.v $(OPU_TOP_ECO_RESULTS)/6_final.gds $(OPU_TOP_ECO_RESULTS)/6_1_fill.sdc $(OPU_TOP_ECO_PASS2)/ || exit 1; \
+	    $(OPU_TOP_ECO_RESULTS)/6_final.v $(OPU_TOP_ECO_RESULTS)/6_final.gds $(OPU_TOP_ECO_RESULTS)/6_1_fill.sdc \
+	    $(OPU_TOP_WORK)/reports/asap7/opu_top/eco/5_route_drc.rpt $(OPU_TOP_ECO_PASS2)/ || exit 1; \
 	  rm -f $(OPU_TOP_KEYS)/vt.key; \
 	  echo "$$key" > $(OPU_TOP_KEYS)/eco.key; \
 	  echo "opu_top eco: $$(( $$(date +%s) - start )) s"; \
 	fi
 	@key=$$( (cat $(OPU_TOP_KEYS)/eco.key && sha256sum flow/opu_top/eco_vt.tcl | cut -d' ' -f1 && \
-	  echo "$(OPU_VT_SETUP_MARGIN) $(OPU_VT_HOLD_MARGIN)") | sha256sum | cut -d' ' -f1) || exit 1; \
+	  echo "$(OPU_VT_SETUP_MARGIN) $(OPU_VT_HOLD_MARGIN) $(OPU_VT_SLEW_LIMIT) $(OPU_VT_SLEW_MARGIN)") | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -f $(OPU_TOP_ECO_RESULTS)/6_final.gds ] && [ "$$key" = "$$(cat $(OPU_TOP_KEYS)/vt.key 2> /dev/null)" ]; then \
 	  echo "opu_top eco threshold-voltage stage: inputs unchanged, keeping 6_final.gds"; \
 	else \
@@ -245,10 +252,10 @@ top-eco: top-final
 	  [ -f $(OPU_TOP_ECO_PASS2)/6_final.odb ] || { echo "opu_top eco: no second pass in $(OPU_TOP_ECO_PASS2)"; exit 1; }; \
 	  cp $(OPU_TOP_ECO_PASS2)/6_1_fill.sdc $(OPU_TOP_ECO_RESULTS)/6_1_fill.sdc || exit 1; \
 	  ( . $(OPU_TOP_ECO_VARS) && export OPU_VT_BASE=$(OPU_TOP_ECO_PASS2) OPU_VT_SETUP_MARGIN=$(OPU_VT_SETUP_MARGIN) \
-	      OPU_VT_HOLD_MARGIN=$(OPU_VT_HOLD_MARGIN) && \
+	      OPU_VT_HOLD_MARGIN=$(OPU_VT_HOLD_MARGIN) OPU_VT_SLEW_LIMIT=$(OPU_VT_SLEW_LIMIT) OPU_VT_SLEW_MARGIN=$(OPU_VT_SLEW_MARGIN) && \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(OPU_TOP_CORES) -log $(OPU_TOP_VT_LOG) flow/opu_top/eco_vt.tcl > /dev/null ) || \
 	    { tail -20 $(OPU_TOP_VT_LOG); exit 1; }; \
-	  grep "FLW-095[47]" $(OPU_TOP_VT_LOG); \
+	  grep "FLW-09\(5[47]\|9[789]\)" $(OPU_TOP_VT_LOG); \
 	  $(OPU_TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || exit 1; \
 	  echo "$$key" > $(OPU_TOP_KEYS)/vt.key; \
 	  echo "opu_top eco threshold-voltage stage: $$(( $$(date +%s) - start )) s"; \
