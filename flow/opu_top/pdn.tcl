@@ -28,10 +28,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # Rail ends. A cell rail reaches the grid only where an M5 strap of its net lies
 # wholly over the rail, and the strap pair repeats every 5.4 um, so a row that
-# ends at a macro's halo or the control column's edge can leave its last few um
-# of rail fed from one side only: in F3, the bank channels' rails hung up to
-# 5.4 um past their last via (VSS, west edge of the channel east of bank 1),
-# and a 36 uW clock buffer there made the top's worst VSS drop. Each row end
+# ends at a macro's halo or the control column's edge can leave up to a strap
+# period of rail past its last via, fed from one side only. A cell on such an
+# end draws its current along the M1 and M2 rail, about 29 ohm per um, which
+# adds to the drop that the via and the straps above give it. Each row end
 # whose rail of a net lies more than a quarter strap period from that net's
 # nearest joined strap gets one more strap of that net just inside the end.
 proc opu_rail_end_straps {period first width spacing clearance reach} {
