@@ -8,18 +8,18 @@ same clock divided by two outside the unit.
 
 The tile is signed off. T14, the full sign-off of the tile's ECO in run F3
 at the 90.72 um outline, ends in SIGNOFF PASS with setup +14.4 ps and hold
-+6.1 ps. The top is not signed off. Its current result is FE6, the second
-pass of the top's ECO in F4, and its sign-off FS4 ends in SIGNOFF FAIL on
-setup (-1.6 ps on one endpoint) and the port registers' clock window, with
-hold, slew and IR drop met (see Known limitations). Every miss stands in
-``signoff/pending`` with its figure.
++6.1 ps. The top is signed off too. Its current result is FE10, F4's routed
+top after its ECO and the ECO's last stage, and its sign-off FS6 ends in
+SIGNOFF PASS with setup +5.1 ps and hold +2.0 ps. The project's own flat
+timing of both levels together still fails (see Known limitations), and
+``signoff/pending`` gives its figures.
 
 Each figure below names the run that made it. The top's runs named TC, TE
 and TS, and the tile's runs R6, E1 and S5, were made on the frozen RTL with
 the 93.96 um tile. The tile's runs from R12 on are on the current RTL. The
 top's runs TN, F1, FE1 and FS1 came before the AXI slave's read order
 changed, and only the top's runs of F3 (FE3, FE4, FS2 and FS3) and F4
-(FE5, FE6 and FS4) are on the current RTL.
+(FE5 to FE10, FS4 to FS6) are on the current RTL.
 
 Hand-off views
 --------------
@@ -47,7 +47,7 @@ file                    contents
 ======================  ======================================================
 
 The hand-off of the current design was built from the tile's ECO of run
-F3 and the top's second ECO pass FE6 of run F4, and read back in OpenROAD:
+F3 and the top's FE10 of run F4, and read back in OpenROAD:
 
 ========  ================  ===========  ================================
 level     LEF outline (um)  signal pins  Liberty (slow, typical, fast)
@@ -56,8 +56,8 @@ opu_tile  90.72 x 90.72     686          686 pins, 1,356 arc sets each
 opu_top   425 x 300         899          899 pins, 1,647 arc sets each
 ========  ================  ===========  ================================
 
-The top is not signed off (see the README), so these views describe a
-layout with the misses listed in ``signoff/pending``.
+Both levels are signed off; ``signoff/pending`` lists what the project's
+own flat timing still finds across them.
 
 Timing views
 ~~~~~~~~~~~~
@@ -136,20 +136,20 @@ hold slacks of the paths between the two clocks in both directions at the
 slow, typical and fast corners, in the functional mode with the extracted
 parasitics, and derives the window of the ``aclk`` port edge against the
 ``clk`` port edge within which all of them hold. On the current layout (run
-FE6, the top's second ECO pass of run F4) the window is:
+FE10, the top's handed-over layout of run F4) the window is:
 
 =======  ==============================  ==============================
 corner   ``aclk`` edge at least (ps)     ``aclk`` edge at most (ps)
 =======  ==============================  ==============================
-slow     47.4 before ``clk``             74.3 after ``clk``
-typical  38.0 before                     37.8 after
-fast     22.9 before                     11.8 after
+slow     47.8 before ``clk``             73.0 after ``clk``
+typical  37.9 before                     38.1 after
+fast     28.4 before                     12.8 after
 =======  ==============================  ==============================
 
-The chip must therefore bring the ``aclk`` port edge between 22.9 ps before
-and 11.8 ps after the ``clk`` port edge at every corner. The fast corner
-sets both ends, through hold on the ``aclk`` to ``clk`` paths (22.9 ps) and
-on the ``clk`` to ``aclk`` paths (11.8 ps).
+The chip must therefore bring the ``aclk`` port edge between 28.4 ps before
+and 12.8 ps after the ``clk`` port edge at every corner. The fast corner
+sets both ends, through hold on the ``aclk`` to ``clk`` paths (28.4 ps) and
+on the ``clk`` to ``aclk`` paths (12.8 ps).
 
 Inside the unit the ``aclk`` tree is built to ``clk``'s insertion at both
 corners, so that the crossings see only the 2:1 period ratio. Insertion
@@ -164,7 +164,7 @@ figure                                         value                run
                                                445.2 ps fast
 ``aclk`` less ``clk`` registers' mean, global  -2.2 ps slow,        TN7
 route                                          -12.6 ps fast
-port registers' mean, extracted                690.5 ps slow        FS4
+``clk`` registers' mean, extracted             690.8 ps slow        FS6
 top registers, routed                          626.5 to 755.5 ps    TC5
                                                slow
 tile clock pins, routed                        349.1 to 388.5 ps    TC5
@@ -294,8 +294,8 @@ VSS    0.43%            1.68%            1.68%
 =====  ===============  ===============  ===============
 
 Sign-off's own IR check, at its workload with the bump sources, passes at
-both levels: the tile within 0.8% (T14) and the top within 1.6% (FS4, VDD
-1.05%, VSS 1.09%). TS3
+both levels: the tile within 0.8% (T14) and the top within 1.6% (FS6, VDD
+1.05%, VSS 1.08%). TS3
 read 1.24% (VDD) and 1.42% (VSS) at the top. All figures assume that every
 bump of both arrays is connected.
 
@@ -350,19 +350,15 @@ the chip team, because the keep-out has no tile pin.
 Known limitations
 -----------------
 
-- The top is not signed off. FS4 reads setup -1.6 ps at the slow corner on
-  one endpoint, from ``u_box_input.record_box[55]`` into the write data of
-  the intake macro ``u_intake.g_slice[7]``, through a hold delay cell of
-  the ECO. 21 of 833 port registers lie outside 5% of the period (44.4 ps)
-  around the mean clock arrival at the slow corner, the farthest
-  (``u_retire.g_result[4].read_q[0]``) 52.2 ps late. Hold is met in both
-  modes at every corner, and so are slew and the IR drop.
+- FS6 passes with little to spare: setup +5.1 ps at the slow corner, hold
+  +2.0 ps at the fast corner, and the worst slew 312.2 ps against 320 ps.
 - The TE7 power and IR figures describe the frozen RTL.
-- Flat timing of FE6 with the tile reads setup -66.9 ps at the slow corner
+- Flat timing of FE10 with the tile reads setup -66.9 ps at the slow corner
   from the broadcast's wake register ``u_broadcast.g_column[3].wake_q[0]``
   into ``g_tile[3]``'s wake register, a path that the tile's view hides
-  from sign-off, and hold -0.8 ps at the fast corner on ``upd_data`` into
-  the update path's pin registers. In the shift mode it leaves 105,783
+  from sign-off, and hold -0.7 ps at the fast corner on ``upd_data`` into
+  the update path's pin registers, whose port delays it counts from a mean
+  that includes the tiles' registers. In the shift mode it leaves 105,783
   endpoints unconstrained, because OpenSTA passes no clock through a clock
   gate whose test enable is held at 1.
 - Timing the top with the tile's view read the tile's spine inputs up to

@@ -141,6 +141,10 @@ F4      AXI order  F3 ECO       global rt.  -40.8      -879       -36.3      not
 F4      AXI order  F3 ECO       routed      -33.3      -365       -23.7      not kept     not kept    top_grid_01
 FE5     AXI order  F3 ECO       ECO         -97.0      -2,860     -35.0      not read     not read    top_grid_01
 FE6     AXI order  F3 ECO       ECO 2nd     -1.6       -1.6       +2.2       6,573.4      not read    top_grid_01
+FE7     AXI order  F3 ECO       ECO         -100.2     -2,873     -36.0      not read     not read    top_window_01
+FE8     AXI order  F3 ECO       ECO 2nd     -4.8       -8.5       +1.9       not read     not read    top_window_01
+FE9     AXI order  F3 ECO       ECO last    +5.2       0          +1.9       6,570.8      not read    top_window_01
+FE10    AXI order  F3 ECO       ECO last    +5.1       0          +2.0       6,571.2      not read    top_window_01
 TK0     after      tile tree    placed      -0.1       -0.1       -47.9      not kept     not kept    top_cts_03
 TK0     after      tile tree    tree        -70.4      -1,960     -59.5      not kept     not kept    top_cts_03
 TK0     after      tile tree    global rt.  -112.5     -6,020     -42.1      not kept     not kept    top_cts_03
@@ -206,3 +210,9 @@ the grid (top_grid_01), on F3's synthesis and tile, 14 threads; its routed
 row is the ECO's first reading. FE5 is its ECO's first pass (its row is the
 second pass's reading of FE5's extracted database, no sign-off), FE6 the
 second pass (sign-off FS4).
+FE7 and FE8 are F4's ECO run again with the late port-register step
+(top_window_01): FE7's row is the second pass's reading of its extracted
+database, FE8's a partial sign-off (slack and clocks). FE9 is the ECO's last
+stage with its setup swaps alone (sign-off FS5, which failed on slew at the
+fast corner), FE10 the last stage with its slew twin (sign-off FS6, SIGNOFF
+PASS), the handed-over layout.

@@ -35,15 +35,15 @@ opu_top,bench_partial_start_ns,374
 opu_top,bench_random_bank_ops_per_kcycle,6727
 opu_top,bench_workload_end_ns,4012
 opu_top,bench_workload_start_ns,1572
-opu_top,cell_area_um2,6573.42
+opu_top,cell_area_um2,6571.24
 opu_top,core_area_um2,127367
 opu_top,die_area_um2,127500
 opu_top,excepted_endpoints,0
 opu_top,exceptions,4
-opu_top,hold_slack_ns,0.002156
+opu_top,hold_slack_ns,0.001982
 opu_top,period_ns,0.88889
-opu_top,power_mw,113.412
-opu_top,setup_slack_ns,-0.001592
+opu_top,power_mw,113.393
+opu_top,setup_slack_ns,0.005106
 opu_top,synth_cells,31060
 opu_top,timed_endpoints,45088
-opu_top,wire_length_um,938004
+opu_top,wire_length_um,938014
